@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix taken into the specification, and the test or run that
+covers it. A second review added cases S1 to S4, each run on the design as it
+stood and entered here where it held for the plan.
+
+Test names are runs of the top testbench (``top:NAME``) and of the partition
+testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Packets A and B share a parent, B three slots behind. A's write-back
+       commits on the edge where B's token read is sampled, the 1R1W RAM
+       returns the old word, and A's debit is lost (two 1,500-byte packets
+       against Tc = 1,500 both pass green).
+     - high
+     - Each write-back is held one more cycle in H. The capture stage takes
+       the live write W before H before the RAM word, the refill stage takes
+       W, and the marking stage takes the slot one ahead. The rule is stated
+       in clock edges in the specification (Forwarding).
+     - pipe:forward (distances 1 to 4, child and parent, packet and control
+       writers), top:forward
+   * - R2
+     - A slow child idles longer than the 4,096-tick wrap, and the gap is
+       taken modulo the wrap, so a conforming burst is marked red. After a
+       core reset the tick count restarts while token RAMs keep old stamps.
+     - high
+     - Refresh operations in idle slots visit all 320 buckets within 1,280
+       ticks, elapsed time is clamped at 2,048 ticks, and a written bit per
+       bucket, cleared by core reset, makes an unwritten bucket read as full.
+     - pipe:wrap, top:corereset
+   * - R3
+     - Reads of the same index in pipes 2 and 5, two ring cycles apart, can
+       answer in either order with nothing to tell them apart.
+     - medium
+     - The request header carries a 3-bit tag that the response echoes.
+     - top:ring
+   * - R4
+     - A hash write waits for an idle slot under full traffic when the ring is
+       reset. The core keeps the operation, and after release its
+       acknowledge is taken as the answer to the next request.
+     - high
+     - The core copies the fields at acceptance and returns a synchronized
+       busy. The ring side raises a request only with busy and acknowledge
+       low, also after its own reset.
+     - top:ringreset
+   * - R5
+     - A request arrives just before the ring side sees ready fall and waits
+       through a core reset, then runs stale. Or a core reset shorter than a
+       ring cycle clears ready unseen and a token write runs twice.
+     - high
+     - The ring side checks ready every cycle while waiting and answers not
+       ready. After core reset, ready stays low until the core has seen the
+       request low. The response register is not cleared by core reset.
+     - top:corereset, pipe:reset
+   * - R6
+     - A ring reset released in mid-frame makes a data word parse as a
+       header, writing the prescaler or a table.
+     - high
+     - Frames are separated by at least one idle word, a node discards words
+       after its reset until an idle word, and a frame shorter than its
+       length is discarded.
+     - top:ringreset
+   * - R7
+     - A second request reaches a node whose first waits. Taking it corrupts
+       the held fields, dropping it hangs the master, and passing it on lets
+       the next pipe answer.
+     - medium
+     - The node answers busy, and the master retries.
+     - top:ring, pipe:ring
+   * - R8
+     - Top 700 ps, partition 464 ps and 36 ps uncertainty fill the 1,200 ps
+       period and leave nothing for 100 ps of skew. The farthest pin is
+       490 um from the west register.
+     - high
+     - Partition delays stay at 700 ps and the top's own paths are held to
+       600 ps.
+     - top and partition constraints; flat timing run (open until routing)
+   * - R9
+     - With 4.0 ns outside, a partition may use 5.96 ns inside, and the pipe 3
+       to pipe 4 hop needs 12.3 ns.
+     - high
+     - Partition ring ports get 6.0 ns outside with the node's registers at
+       the pins, and the ring leaves the top through a top register.
+     - partition constraints; flat timing run on every hop (open until
+       routing)
+   * - R10
+     - Two 84 um hash tables cannot stack in a 111 um partition, and side by
+       side the outer table's 266 pins face the inner one's back.
+     - medium
+     - The tables form a facing pair with the capture and compare logic in a
+       15 um channel, and each north-edge macro keeps a logic gap beside its
+       pin edge.
+     - partition floorplan and placement run
+   * - R11
+     - Eleven SRAM clock pins of 25 fF hung on the tree after it is built add
+       20% of the sink load and push leaf slew past 60 ps.
+     - medium
+     - SRAM clock pins are sinks of the register tree from the start, each
+       behind its own buffer.
+     - partition clock tree run (open until the clock tree stage)
+   * - S1
+     - Refresh runs before software configures the policers. It reads each
+       unwritten bucket as full from an undefined burst, writes that count
+       back and marks the bucket written, so a later 1 MB burst starts almost
+       empty.
+     - high
+     - A refresh leaves a bucket whose written bit is clear unwritten.
+     - top:refreshfirst
+   * - S2
+     - The master streams ten-word writes for pipes 1 to 7 with single idle
+       gaps and an occasional read for pipe 0. Each response inserts 11 slots
+       and nothing drains, so node 0's buffer overflows at the third.
+     - high
+     - A node starts a response only with an idle input and an empty pass
+       buffer, and answers busy in the refused request's own slot.
+     - top:ringstream
+   * - S3
+     - The reserved M6 tracks of each database are chosen separately, so a
+       partition placed off the top's track phase, or mirrored, blocks the
+       top's reserved tracks at its edges.
+     - medium
+     - The partition height and origins are chosen so that its reserved
+       tracks fall on the top's in R0 and MX, and the check runs on the
+       merged geometry.
+     - floorplan check at both levels
+   * - S4
+     - The top's reset synchronizer asserts asynchronously and feeds a
+       register that drives synchronous resets, so a reset falling just
+       before an edge reaches some partition flops a cycle late and can
+       damage a table word.
+     - high
+     - Both assertion and release pass the two-flop synchronizer, which has
+       no asynchronous clear, in both clock domains.
+     - top:corereset; crossing check at sign-off

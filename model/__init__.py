@@ -1,0 +1,1 @@
+"""Kingussie-LIR reference model."""
