@@ -223,8 +223,11 @@ zero-length packet: it refills the bucket to its time and writes it back. It
 leaves a bucket unwritten when that bucket's written bit is clear (such a bucket
 already reads as full) and, for a child, when the child is disabled. A refresh
 waits for an idle slot, and a control operation goes first. One refresh at most
-is waiting, so the descriptor stream must leave at least one idle slot in every
-four ticks (64 cycles at the shortest tick period). Line rate leaves far more.
+is waiting. A refresh that falls due while another waits is dropped, and the
+walk goes on from the waiting bucket. The 1,280-tick bound therefore holds only
+while the descriptor stream leaves at least one idle slot in every four ticks
+(64 cycles at the shortest tick period) that no control operation takes. Line
+rate leaves far more.
 
 While a bucket's configuration is unchanged, refresh does not change any
 result, because refilling in two steps gives the same tokens as refilling once.
@@ -235,7 +238,7 @@ Forwarding
 
 A token word is read at one stage and written back at a later one, so a slot
 must see the write-backs of up to four slots ahead of it that its read missed.
-The rule, for the child bucket (the parent's is the same four stages later):
+The rule, for the child bucket (the parent's is the same two stages later):
 
 * The child token read address is sampled by the token RAM at the edge that
   ends P5. A write-back commits at the edge that ends P9. A 1R1W read sampled
@@ -249,7 +252,8 @@ The rule, for the child bucket (the parent's is the same four stages later):
 * In P8, a slot whose bucket equals the slot one ahead takes that slot's new
   value in the same cycle (the one-cycle debit loop).
 
-A slot four or more cycles behind a writer reads the written word from the RAM.
+A slot five or more cycles behind a writer reads the written word from the RAM,
+and one exactly four behind takes it from H.
 The result is that every slot sees the buckets exactly as if all slots ahead of
 it had finished. Control writes to token state are handled the same way.
 
@@ -290,7 +294,8 @@ top's root node (node 0), then pipes 0 to 7 (nodes 1 to 8), then a top output
 register. A frame is a run of valid words, ended by an idle word. Frames are
 always separated by at least one idle word, and every node keeps that gap.
 
-Request frame: a header, an address word, and ``length`` data words.
+Request frame: a header, an address word, and ``length`` data words. A read
+request has length 0.
 
 ====== ============ ==========================================================
 bits   field        meaning

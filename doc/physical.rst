@@ -1,0 +1,108 @@
+Kingussie-LIR physical design
+=============================
+
+This document gives the floorplan, clocking, power, test and manufacturability
+plans of ``lir_pipe`` and ``lir_top``, with the sizes and margins derived from
+the first synthesis. Run names refer to the records in ``runs/``.
+
+Partition floorplan
+-------------------
+
+Every pin of ``lir_pipe`` is on its local south edge, which faces the spine of
+the top in both rows. Descriptor pins fill the west half of that edge in bit
+order, result pins the east half, and the ring, clock, reset, tick, test and
+scan pins sit near the middle.
+
+The seven macros stand along the other three edges in data-flow order. The
+two 256x128 hash tables (16.72 x 84 um each) form a facing pair on the west
+edge. The outer one is mirrored (MY) so that its pins, which are all on one
+edge on M4, face east. The inner one is placed R0 so that its pins face west.
+The table-read capture registers and the four-key compare sit in the 15 um
+channel between them, about 48 um of width in all. The child configuration
+(256x64) stands in the middle of the north edge and the four 1R1W banks (child
+token even and odd, parent configuration, parent token) toward the east of the
+north edge, next to the marking logic. Each north-edge macro keeps a logic gap
+beside its pin edge.
+
+Top floorplan
+-------------
+
+The die is a 2:1 rectangle. The partitions stand in two rows of four, pipes 0
+to 3 in the north row (R0) and 4 to 7 in the south row (MX), west to east, so
+that every partition's pin edge faces the horizontal spine between the rows.
+The spine carries the 768 descriptor and 512 result bits, the ring and the
+clock trunks, and holds the top's own logic. Descriptor pins are on the west
+edge and result pins on the east edge, both in pipe order from north to
+south. Ring, clock, reset and test pins are on the north edge near its middle.
+
+Timing budgets
+--------------
+
+=================================== ===================================================
+path                                budget
+=================================== ===================================================
+top pin to west register            480 ps outside, 720 ps less uncertainty inside
+east register to top pin            540 ps outside, 660 ps less uncertainty inside
+west register to partition pin      top 600 ps; the partition sees 700 ps outside
+partition pin to east register      top 600 ps; the partition sees 700 ps outside
+ring ports at the top               4.0 ns of 10 ns, each from or to a top register
+ring ports at a partition           6.0 ns outside, at most 4 ns inside
+skew, each domain, all levels       100 ps
+=================================== ===================================================
+
+The 100 ps between the top's 600 ps and the partition's 700 ps is kept for
+clock skew and the derate on unshared clock branches. A descriptor crosses up
+to about 490 um from the west register to pipe 3's farthest pin. With about
+95 ps of clock-to-output and about 0.9 ps/um of repeated M4 and M6 wire at the
+slow corner, that takes about 540 ps, inside 600 ps.
+
+Clocking
+--------
+
+Clock pins enter on the north edge and run down the middle channel to the
+spine. The top builds a balanced trunk along the spine to the eight partition
+clock pins and its own registers, balanced against the partition latency that
+the partition's timing model gives. Clock wiring above the last buffer level is
+on M5 and M6 inside partitions and on M6 and M7 at the top.
+
+Each SRAM clock pin loads about 25 fF, about as much as 56 flop clock pins.
+SRAM clock pins are sinks of the register tree from the start, each behind
+its own buffer, and are balanced with the registers.
+
+Power
+-----
+
+Partitions use M1 and M2 rails and M5 and M6 straps, with their power pins on
+M6. The top uses M8 and M9 straps with via stacks through M7 to the partition
+pins and to its own M5 and M6 grid in the spine. Power enters at bumps on a
+50 um pitch for each rail. The 3% static drop limit is shared as 1% inside a
+partition and 2% at the top, because the drops of the two levels add.
+
+Test
+----
+
+Every flop is a scan flop except the synchronizer stages and the reset
+synchronizers. Chains are built per clock domain, at most about 1,000 flops
+each, and stitched by location. ASAP7's scan flop has only an inverted output,
+so every chain inverts. ``lir_pipe`` has five core chains and one ring chain.
+The top connects each partition's six chains to its own scan ports and adds
+five core chains and one ring chain of its own. Clock gates are the kit's ICG
+behind ``lir_clock_gate``, with ``scan_en`` on the test enable.
+
+Manufacturability rules
+-----------------------
+
+The flow applies three rules to the kit at run time:
+
+* clock wiring above the last buffer level only on M5 and M6 in partitions,
+  M6 and M7 at the top;
+* one placement site of padding beside every clock gate and every instance
+  with six or more signal pins, outside the utilization count;
+* every fourth M6 and M7 track kept free of signal and clock wiring for chip
+  routing.
+
+M6 tracks are horizontal, at a pitch of 0.064 um from an offset of 0.016 um,
+so every fourth one repeats every 0.256 um. A partition's reserved tracks fall
+on the top's when its origin lies on a multiple of 0.256 um in R0. In MX the
+partition's local y maps to origin + height - y, so the origin plus the height
+must be congruent to 0.032 um modulo 0.256 um as well.

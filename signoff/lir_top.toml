@@ -1,0 +1,36 @@
+# lir_top sign-off configuration
+include = "signoff/lir_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lir_top/synth/lir_top.v"
+odb = "build/lir_top/final/lir_top.odb"
+gds = "build/lir_top/final/lir_top.gds"
+
+# Functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lir_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lir_top.sdc"]
+vars = { MODE = "shift" }
+
+# Kit macros with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
