@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ctrl_rate",
       "+test=ring_stream",
-      "+test=refresh_round"
+      "+test=refresh_round",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

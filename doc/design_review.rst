@@ -39,13 +39,13 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - Refresh operations in idle slots visit all 320 buckets within 1,280
        ticks, elapsed time is clamped at 2,048 ticks, and a written bit per
        bucket, cleared by core reset, makes an unwritten bucket read as full.
-     - pipe:wrap, top:corereset
+     - pipe:wrap, top:wrap, top:reset_state
    * - R3
      - Reads of the same index in pipes 2 and 5, two ring cycles apart, can
        answer in either order with nothing to tell them apart.
      - medium
      - The request header carries a 3-bit tag that the response echoes.
-     - top:ring
+     - top:ring_multi
    * - R4
      - A hash write waits for an idle slot under full traffic when the ring is
        reset. The core keeps the operation, and after release its
@@ -54,7 +54,7 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - The core copies the fields at acceptance and returns a synchronized
        busy. The ring side raises a request only with busy and acknowledge
        low, also after its own reset.
-     - top:ringreset
+     - top:ring_reset
    * - R5
      - A request arrives just before the ring side sees ready fall and waits
        through a core reset, then runs stale. Or a core reset shorter than a
@@ -63,7 +63,7 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - The ring side checks ready every cycle while waiting and answers not
        ready. After core reset, ready stays low until the core has seen the
        request low. The response register is not cleared by core reset.
-     - top:corereset, pipe:reset
+     - top:core_reset, pipe:resets
    * - R6
      - A ring reset released in mid-frame makes a data word parse as a
        header, writing the prescaler or a table.
@@ -71,14 +71,14 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - Frames are separated by at least one idle word, a node discards words
        after its reset until an idle word, and a frame shorter than its
        length is discarded.
-     - top:ringreset
+     - top:ring_reset
    * - R7
      - A second request reaches a node whose first waits. Taking it corrupts
        the held fields, dropping it hangs the master, and passing it on lets
        the next pipe answer.
      - medium
      - The node answers busy, and the master retries.
-     - top:ring, pipe:ring
+     - top:ring_multi, pipe:ring
    * - R8
      - Top 700 ps, partition 464 ps and 36 ps uncertainty fill the 1,200 ps
        period and leave nothing for 100 ps of skew. The farthest pin is
@@ -117,7 +117,7 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
        empty.
      - high
      - A refresh leaves a bucket whose written bit is clear unwritten.
-     - top:refreshfirst
+     - top:refresh_round
    * - S2
      - The master streams ten-word writes for pipes 1 to 7 with single idle
        gaps and an occasional read for pipe 0. Each response inserts 11 slots
@@ -125,7 +125,7 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - high
      - A node starts a response only with an idle input and an empty pass
        buffer, and answers busy in the refused request's own slot.
-     - top:ringstream
+     - top:ring_stream
    * - S3
      - The reserved M6 tracks of each database are chosen separately, so a
        partition placed off the top's track phase, or mirrored, blocks the
@@ -143,4 +143,4 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - high
      - Both assertion and release pass the two-flop synchronizer, which has
        no asynchronous clear, in both clock domains.
-     - top:corereset; crossing check at sign-off
+     - top:core_reset; crossing check at sign-off

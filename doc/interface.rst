@@ -48,9 +48,12 @@ Reset
 
 If ``rst_n`` is first sampled high at clock edge k, the first descriptor
 accepted is the one sampled at edge k + 3. That cycle is cycle 0 of the time
-base. Descriptors sampled earlier are ignored and give no result. ``res_valid``
-is low from the edge after ``rst_n`` is sampled low until the first result after
-reset. The ring reset follows the same rule on ``ring_clk``.
+base. Descriptors sampled earlier are ignored and give no result. Assertion
+passes the same synchronizer, so if ``rst_n`` is first sampled low at edge j,
+results of descriptors sampled up to edge j - 10 still appear, later ones in
+flight are lost, and
+``res_valid`` stays low until the first result after reset. The ring reset
+follows the same rules on ``ring_clk``.
 
 The time base generates ticks in cycles T - 1, 2T - 1 and so on, where T is the
 tick period register. A descriptor sampled in cycle n carries the number of

@@ -1,0 +1,788 @@
+// Kingussie-LIR bench scenarios shared by the pipe and top benches
+
+  logic [127:0] plan_word[NQ][2][256];
+  bit           plan_dirty[NQ][2][256];
+  int           fwd_next_child;
+  int           fwd_next_parent;
+  int           probe_child;
+  logic [29:0]  probe_key[NQ];
+
+  function automatic int burst(input int mantissa, input int shift);
+    return (mantissa << 4) | shift;
+  endfunction
+
+  function automatic void tests_setup();
+    for (int p = 0; p < NQ; p++)
+      for (int t = 0; t < 2; t++)
+        for (int a = 0; a < 256; a++) begin
+          plan_word[p][t][a] = '0;
+          plan_dirty[p][t][a] = 0;
+        end
+    fwd_next_child = 64;
+    fwd_next_parent = 2;
+    probe_child = 200;
+  endfunction
+
+  // Hash word planning, so that several entries of one word go out in one write
+  function automatic void plan_entry(input int pipe, input int table_index, input logic [29:0] key,
+                                     input int position, input logic [63:0] entry);
+    int address;
+    address = table_index == 0 ? int'(hash0(key)) : int'(hash1(key));
+    if (!plan_dirty[pipe][table_index][address])
+      plan_word[pipe][table_index][address] = model[pipe].hash_word[table_index][address];
+    plan_dirty[pipe][table_index][address] = 1;
+    if (position == 0) plan_word[pipe][table_index][address][63:0] = entry;
+    else plan_word[pipe][table_index][address][127:64] = entry;
+  endfunction
+
+  function automatic void plan_flush(inout ring_op_t ops[$]);
+    for (int p = 0; p < NP; p++)
+      for (int t = 0; t < 2; t++)
+        for (int a = 0; a < 256; a++)
+          if (plan_dirty[p][t][a]) begin
+            ops.push_back(new_op(p, 1, t, a, plan_word[p][t][a]));
+            plan_dirty[p][t][a] = 0;
+          end
+  endfunction
+
+  // Random key that hashes to a given word
+  function automatic logic [29:0] key_for(input int table_index, input int address);
+    logic [29:0] key;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      key = random_key();
+      if ((table_index == 0 ? hash0(key) : hash1(key)) == address[7:0]) return key;
+    end
+    fail("bench: no key found for a hash word");
+    return '0;
+  endfunction
+
+  // Random key whose words in both tables are free of planned entries
+  function automatic logic [29:0] fresh_key(input int pipe);
+    logic [29:0] key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = random_key();
+      if (model[pipe].hash_word[0][hash0(key)] == 0 && model[pipe].hash_word[1][hash1(key)] == 0 &&
+          !plan_dirty[pipe][0][hash0(key)] && !plan_dirty[pipe][1][hash1(key)])
+        return key;
+    end
+    fail("bench: no free key found");
+    return '0;
+  endfunction
+
+  function automatic int free_address(input int pipe, input int table_index);
+    int address;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      address = rng.range(0, 255);
+      if (model[pipe].hash_word[table_index][address] == 0 && !plan_dirty[pipe][table_index][address])
+        return address;
+    end
+    fail("bench: no free hash word");
+    return 0;
+  endfunction
+
+  // Standard policers, entries and default of one pipe
+  function automatic void std_config(input int pipe, inout ring_op_t ops[$], input bit discard);
+    logic [29:0] key;
+    int address;
+    int child;
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 0,
+      {64'h0, make_child(1, 1, 0, 0, 0, 2000, 3000, burst(156, 8), burst(156, 9))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 1,
+      {64'h0, make_child(1, 0, 1, 0, 0, 500, 1000, burst(125, 6), burst(250, 6))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 2,
+      {64'h0, make_child(1, 1, 0, 1, 0, 3000, 4000, burst(160, 7), burst(240, 7))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 3,
+      {64'h0, make_child(1, 0, 1, 1, 0, 1000, 1500, burst(160, 5), burst(192, 6))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 4,
+      {64'h0, make_child(0, 1, 0, 1, 1, 0, 0, 0, 0)}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 5,
+      {64'h0, make_child(0, 0, 0, 0, 0, 0, 0, 0, 0, 21)}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 6,
+      {64'h0, make_child(1, 1, 1, 1, 1, 600, 900, burst(188, 4), burst(188, 5))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 7,
+      {64'h0, make_child(1, 0, 0, 0, 0, 4095, 4095, burst(255, 15), burst(255, 15))}));
+    ops.push_back(new_op(pipe, 1, TGT_PARENT, 0,
+      {64'h0, make_parent(3000, 4000, burst(234, 7), burst(234, 8))}));
+    ops.push_back(new_op(pipe, 1, TGT_PARENT, 1,
+      {64'h0, make_parent(800, 1600, burst(157, 6), burst(157, 7), 10'h2A5, 6'h15)}));
+    ops.push_back(new_op(pipe, 1, TGT_DEFAULT, 0,
+      {94'h0, make_default(discard, 8000 + pipe, 4000 + pipe, discard ? 1 : 5)}));
+
+    // Two keys in each of four words of each table
+    for (int t = 0; t < 2; t++)
+      for (int w = 0; w < 4; w++) begin
+        address = free_address(pipe, t);
+        for (int position = 0; position < 2; position++) begin
+          key = key_for(t, address);
+          child = (t * 8 + w * 2 + position) % 8;
+          plan_entry(pipe, t, key, position,
+                     make_entry(1, key, 100 * pipe + 10 * t + 2 * w + position, 16 * pipe + w, child));
+          pool_keys[pipe].push_back(key);
+        end
+      end
+    plan_flush(ops);
+  endfunction
+
+  // Configure the standard set on a range of pipes
+  task automatic std_setup(input int first, input int last);
+    ring_op_t ops[$];
+    for (int p = first; p <= last; p++) std_config(p, ops, p % 2);
+    ring_batch(ops);
+    note($sformatf("setup: policers, entries and defaults of pipes %0d to %0d written", first, last));
+  endtask
+
+  // Hits in every entry position, misses and color cases on one pipe
+  task automatic test_lookup(input int pipe);
+    ring_op_t ops[$];
+    logic [29:0] keys[8];
+    logic [29:0] near;
+    int address0, address1;
+    int lengths[4];
+
+    // Policers for the color cases
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 40, {64'h0, make_child(0, 1, 0, 0, 0, 0, 0, 0, 0)}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 41, {64'h0, make_child(0, 0, 1, 0, 0, 0, 0, 0, 0)}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 42,
+      {64'h0, make_child(1, 1, 1, 0, 0, 0, 0, burst(200, 2), burst(250, 3))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 43,
+      {64'h0, make_child(1, 1, 0, 1, 7, 0, 0, burst(255, 4), burst(255, 5))}));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 44,
+      {64'h0, make_child(0, 1, 1, 1, 7, 0, 0, 0, 0)}));
+    ops.push_back(new_op(pipe, 1, TGT_PARENT, 7,
+      {64'h0, make_parent(0, 0, burst(100, 3), burst(150, 3))}));
+    ring_batch(ops);
+
+    // Four keys in the four positions, two of them sharing words with a shadowed copy
+    address0 = free_address(pipe, 0);
+    address1 = free_address(pipe, 1);
+    keys[0] = key_for(0, address0);
+    keys[1] = key_for(0, address0);
+    keys[2] = key_for(1, address1);
+    keys[3] = key_for(1, address1);
+    plan_entry(pipe, 0, keys[0], 0, make_entry(1, keys[0], 1001, 201, 42));
+    plan_entry(pipe, 0, keys[1], 1, make_entry(1, keys[1], 1002, 202, 43));
+    plan_entry(pipe, 1, keys[2], 0, make_entry(1, keys[2], 1003, 203, 40));
+    plan_entry(pipe, 1, keys[3], 1, make_entry(1, keys[3], 1004, 204, 41));
+
+    // Same key in table 0 entry 1 and table 1 entry 0: table 0 wins
+    keys[4] = key_for(0, free_address(pipe, 0));
+    plan_entry(pipe, 0, keys[4], 1, make_entry(1, keys[4], 1005, 205, 42));
+    plan_entry(pipe, 1, keys[4], 0, make_entry(1, keys[4], 1105, 305, 40));
+
+    // Invalid entry in table 0, valid copy in table 1 entry 1
+    keys[5] = key_for(0, free_address(pipe, 0));
+    plan_entry(pipe, 0, keys[5], 0, make_entry(0, keys[5], 1006, 206, 42));
+    plan_entry(pipe, 1, keys[5], 1, make_entry(1, keys[5], 1106, 306, 44));
+
+    // Same key in both entries of one word: entry 0 wins
+    keys[6] = key_for(0, free_address(pipe, 0));
+    plan_entry(pipe, 0, keys[6], 0, make_entry(1, keys[6], 1007, 207, 41));
+    plan_entry(pipe, 0, keys[6], 1, make_entry(1, keys[6], 1107, 307, 40));
+    plan_flush(ops);
+    ops.push_back(new_op(pipe, 1, TGT_DEFAULT, 0, {94'h0, make_default(0, 7777, 3333, 40)}));
+    ring_batch(ops);
+
+    // Hits, each with every ingress color
+    for (int k = 0; k < 7; k++)
+      for (int color = 0; color < 4; color++)
+        push_desc(pipe, next_handle_desc(pipe, keys[k], 64 + 100 * color + k, color));
+
+    // Keys one bit away from a stored key in each field miss
+    for (int bit_index = 0; bit_index < 30; bit_index += 3) begin
+      near = keys[0] ^ (30'h1 << bit_index);
+      push_desc(pipe, next_handle_desc(pipe, near, 100 + bit_index, bit_index % 4));
+    end
+    for (int i = 0; i < 8; i++) push_desc(pipe, next_handle_desc(pipe, random_key(), 200 + i, i % 4));
+    drain();
+    report_checked("lookup: hits in four positions and misses");
+
+    // Misses with discard
+    ring_simple(new_op(pipe, 1, TGT_DEFAULT, 0, {94'h0, make_default(1, 6543, 2109, 41)}));
+    for (int i = 0; i < 8; i++) push_desc(pipe, next_handle_desc(pipe, random_key(), 300 + i, i % 4));
+    push_desc(pipe, next_handle_desc(pipe, keys[2], 333, RED));
+    drain();
+    report_checked("lookup: misses with discard");
+
+    // Drain bucket 42 and the parent of 43 until red
+    for (int i = 0; i < 12; i++) begin
+      push_desc(pipe, next_handle_desc(pipe, keys[0], 150 + 13 * i, i % 2));
+      push_desc(pipe, next_handle_desc(pipe, keys[1], 300 + 29 * i, i % 3 == 2 ? YELLOW : GREEN));
+      push_idle(pipe, i % 3);
+    end
+    drain();
+    report_checked("lookup: drop on red and parent marking");
+  endtask
+
+  // Read back every table word that a test wrote
+  task automatic readback_pipe(input int pipe, input int first_child, input int last_child);
+    ring_op_t ops[$];
+    for (int t = 0; t < 2; t++)
+      for (int a = 0; a < 256; a++)
+        if (model[pipe].hash_word[t][a] != 0) ops.push_back(new_op(pipe, 0, t, a));
+    for (int c = first_child; c <= last_child; c++) ops.push_back(new_op(pipe, 0, TGT_CHILD, c));
+    ops.push_back(new_op(pipe, 0, TGT_DEFAULT, 0));
+    ops.push_back(new_op(pipe, 0, TGT_PARENT, 0));
+    ops.push_back(new_op(pipe, 0, TGT_PARENT, 1));
+    ring_batch(ops);
+  endtask
+
+  // Forwarding between two slots on one bucket
+  //   kind 0: packet then packet, 1: control token write then packet,
+  //   2: packet then control token read
+  //   level 0: child bucket, 1: parent bucket, 2: both, 3: parent shared by two children
+  function automatic void tick_last(input int pipe);
+    stim_q[pipe][stim_q[pipe].size() - 1].tick = 1;
+  endfunction
+
+  task automatic forward_case(input int pipe, input int kind, input int level, input int distance,
+                              input bit tick_between);
+    ring_op_t ops[$];
+    ring_op_t op;
+    ring_resp_t resp;
+    logic [29:0] key_a, key_b;
+    int child_a, child_b, parent;
+    int unsigned slot_cycle;
+    int wait_span;
+    logic [63:0] cfg_a, cfg_b;
+    string label;
+    string writer;
+    string bucket_text;
+
+    case (kind)
+      0: writer = "packet writer";
+      1: writer = "control writer";
+      default: writer = "control reader";
+    endcase
+    case (level)
+      0: bucket_text = "child";
+      1: bucket_text = "parent";
+      2: bucket_text = "child and parent";
+      default: bucket_text = "parent of two children";
+    endcase
+    label = $sformatf("forward: %s, %s, distance %0d", writer, bucket_text, distance);
+    if (tick_between) label = {label, ", tick between"};
+
+    // Fresh buckets for this case
+    child_a = fwd_next_child;
+    fwd_next_child++;
+    child_b = child_a;
+    if (level == 3) begin
+      child_b = fwd_next_child;
+      fwd_next_child++;
+    end
+    parent = 63;
+    if (level != 0) begin
+      parent = fwd_next_parent;
+      fwd_next_parent++;
+    end
+    case (level)
+      0: cfg_a = make_child(1, 0, 0, 0, 0, 100, 100, burst(125, 3), burst(200, 3));
+      1: cfg_a = make_child(0, 0, 0, 1, parent, 0, 0, 0, 0);
+      2: cfg_a = make_child(1, 1, 0, 1, parent, 100, 100, burst(125, 3), burst(200, 3));
+      default: cfg_a = make_child(0, 0, 0, 1, parent, 0, 0, 0, 0);
+    endcase
+    cfg_b = make_child(0, 1, 0, 1, parent, 0, 0, 0, 0);
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, child_a, {64'h0, cfg_a}));
+    if (level == 3) ops.push_back(new_op(pipe, 1, TGT_CHILD, child_b, {64'h0, cfg_b}));
+    if (level != 0)
+      ops.push_back(new_op(pipe, 1, TGT_PARENT, parent,
+                           {64'h0, make_parent(100, 100, burst(125, 3), burst(200, 3))}));
+    key_a = fresh_key(pipe);
+    plan_entry(pipe, 0, key_a, 0, make_entry(1, key_a, 2000 + child_a, 500 + parent, child_a));
+    key_b = key_a;
+    if (level == 3) begin
+      key_b = fresh_key(pipe);
+      plan_entry(pipe, 1, key_b, 1, make_entry(1, key_b, 2000 + child_b, 500 + parent, child_b));
+    end
+    plan_flush(ops);
+    foreach (ops[i]) ring_simple(ops[i]);
+
+    // Control operation waits while the pipe is full
+    if (kind != 0) begin
+      fill_mode[pipe] = FILL_FULL;
+      if (kind == 1) begin
+        op = new_op(pipe, 1, level == 0 || level == 2 ? TGT_CTOKEN : TGT_PTOKEN,
+                    level == 0 || level == 2 ? child_a : parent, {64'h0, 24'd400, 24'd1100, 16'h0});
+      end else begin
+        op = new_op(pipe, 0, level == 0 || level == 2 ? TGT_CTOKEN : TGT_PTOKEN,
+                    level == 0 || level == 2 ? child_a : parent);
+      end
+      op.apply = APPLY_PLACED;
+      ring_send(op);
+      ring_wait_sent();
+      wait_ring(40);
+    end
+
+    // Place the first slot so that a tick falls in it when asked
+    wait_span = IS_TOP ? (tick_between ? 0 : 3 * distance + 8) : 0;
+    if (IS_TOP) begin
+      wait_tick_margin(wait_span);
+      slot_cycle = tick_between ? cycle + 1 + cycles_to_tick() : cycle + 1;
+    end else begin
+      slot_cycle = cycle + 1;
+    end
+    if (kind != 0) align_to(pipe, slot_cycle, 1);
+    else align_to(pipe, slot_cycle, 0);
+
+    // First writer
+    if (kind == 1) push_ctrl(pipe, op);
+    else push_desc(pipe, next_handle_desc(pipe, key_a, 600, GREEN));
+    if (!IS_TOP && tick_between) tick_last(pipe);
+    for (int i = 1; i < distance; i++) begin
+      if (kind != 0) push_filler(pipe);
+      else push_idle(pipe);
+    end
+
+    // Second slot on the same bucket, then a third at the same distance
+    if (kind == 2) begin
+      push_ctrl(pipe, op);
+    end else begin
+      push_desc(pipe, next_handle_desc(pipe, key_b, 450, GREEN));
+      for (int i = 1; i < distance; i++) begin
+        if (kind != 0) push_filler(pipe);
+        else push_idle(pipe);
+      end
+      push_desc(pipe, next_handle_desc(pipe, key_a, 500, GREEN));
+    end
+    push_idle(pipe, 2);
+    if (kind != 0) begin
+      wait_stim(pipe);
+      fill_mode[pipe] = FILL_NONE;
+      ring_wait(op.tag, resp);
+    end
+    drain();
+    report_checked(label);
+  endtask
+
+  // Two packets on one bucket at each distance
+  task automatic test_forward(input int pipe, input bit full);
+    int runs;
+    runs = 0;
+    for (int level = 0; level < 4; level++)
+      for (int distance = 1; distance <= 5; distance++)
+        for (int tick_between = 0; tick_between < 2; tick_between++) begin
+          if (!full && (distance == 5 || level == 3 || tick_between != (distance == 2))) continue;
+          forward_case(pipe, 0, level, distance, tick_between);
+          runs++;
+        end
+    settle();
+    note($sformatf("forward: %0d packet writer cases done", runs));
+    runs = 0;
+    for (int level = 0; level < 2; level++)
+      for (int distance = 1; distance <= 5; distance++)
+        for (int tick_between = 0; tick_between < 2; tick_between++) begin
+          if (!full && (distance == 5 || tick_between != (distance == 3))) continue;
+          forward_case(pipe, 1, level, distance, tick_between);
+          runs++;
+          if (full || level == 0) begin
+            forward_case(pipe, 2, level, distance, tick_between);
+            runs++;
+          end
+        end
+    settle();
+    note($sformatf("forward: %0d control writer and reader cases done", runs));
+  endtask
+
+  // Two requests to a node whose operation waits under full traffic
+  task automatic test_busy(input int pipe);
+    ring_op_t first, second;
+    ring_resp_t resp;
+    logic [29:0] key;
+    int address;
+
+    // Traffic keys that hit the word under test
+    key = fresh_key(pipe);
+    address = int'(hash0(key));
+    pool_keys[pipe].push_back(key);
+    fill_mode[pipe] = FILL_FULL;
+    first = new_op(pipe, 1, TGT_HASH0, address, {64'h0, make_entry(1, key, 4321, 1234, 5)});
+    first.apply = APPLY_PLACED;
+    second = new_op(pipe, 1, TGT_HASH0, address,
+                    {make_entry(1, key ^ 30'h1, 4322, 1235, 5), make_entry(1, key, 4323, 1236, 5)});
+    second.apply = APPLY_PLACED;
+    second.exp_status = ST_BUSY;
+    ring_send(first, 1);
+    ring_send(second);
+    ring_wait(second.tag, resp);
+    note("busy: second request answered busy");
+
+    // Give the waiting operation exactly one slot
+    wait_ring(40);
+    push_filler(pipe, 2);
+    push_ctrl(pipe, first);
+    ring_wait(first.tag, resp);
+    note("busy: first request done");
+
+    // Retry
+    second.exp_status = ST_DONE;
+    second.tag = -1;
+    ring_send(second);
+    ring_wait_sent();
+    wait_ring(40);
+    push_filler(pipe, 3);
+    push_ctrl(pipe, second);
+    ring_wait(second.tag, resp);
+    wait_cycles(30);
+    fill_mode[pipe] = FILL_NONE;
+    drain();
+    void'(pool_keys[pipe].pop_back());
+    report_checked("busy: retry done");
+  endtask
+
+  // Bad requests and frames with a wrong word count
+  task automatic test_bad_requests(input int pipe);
+    ring_op_t op;
+    ring_resp_t resp;
+
+    // Read of the write-only clear target
+    op = new_op(pipe, 0, TGT_CLEAR, 0);
+    make_bad(op);
+    ring_do(op, resp);
+
+    // Lengths other than the table's
+    op = new_op(pipe, 1, TGT_HASH0, 3, 128'h1234);
+    op.length = 4;
+    make_bad(op);
+    ring_do(op, resp);
+    op = new_op(pipe, 0, TGT_CHILD, 3);
+    op.length = 1;
+    make_bad(op);
+    ring_do(op, resp);
+    op = new_op(pipe, 1, TGT_CLEAR, 0, 128'h5);
+    op.length = 1;
+    make_bad(op);
+    ring_do(op, resp);
+    op = new_op(pipe, 1, TGT_DEFAULT, 0, 128'h5);
+    op.length = 4;
+    make_bad(op);
+    ring_do(op, resp);
+
+    // Word count other than two plus the length is dropped
+    op = new_op(pipe, 1, TGT_CHILD, 9, {64'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+    op.apply = APPLY_NEVER;
+    ring_send(op);
+    void'(ring_tx_q.pop_back());
+    void'(ring_tx_q.pop_back());
+    void'(ring_tx_q.pop_back());
+    void'(ring_tx_q.pop_back());
+    void'(ring_tx_q.pop_back());
+    void'(ring_tx_q.pop_back());
+    ring_tx_q.push_back(17'h0);
+    ring_tx_q.push_back(17'h0);
+    ring_wait_sent();
+    wait_ring(60);
+    if (resp_seen[op.tag]) fail("a frame one word short was answered");
+    ring_forget(op.tag);
+    op = new_op(pipe, 1, TGT_CHILD, 9, {64'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+    op.apply = APPLY_NEVER;
+    op.length = 2;
+    ring_send(op);
+    for (int i = 0; i < gap_after(op); i++) void'(ring_tx_q.pop_back());
+    ring_tx_q.push_back({1'b1, 16'hAAAA});
+    ring_tx_q.push_back({1'b1, 16'h5555});
+    ring_tx_q.push_back(17'h0);
+    ring_tx_q.push_back(17'h0);
+    ring_tx_q.push_back(17'h0);
+    ring_wait_sent();
+    wait_ring(60);
+    if (resp_seen[op.tag]) fail("a frame one word long was answered");
+    ring_forget(op.tag);
+    ring_simple(new_op(pipe, 0, TGT_CHILD, 9));
+    note("ring: bad requests answered, frames of a wrong size dropped");
+  endtask
+
+  // Every pipe target written and read, with the address bits above each size
+  task automatic test_targets(input int pipe);
+    ring_op_t ops[$];
+    logic [127:0] word;
+    word = {rng.next(), rng.next(), rng.next(), rng.next()};
+    ops.push_back(new_op(pipe, 1, TGT_HASH0, 16'hA5C3, word));
+    ops.push_back(new_op(pipe, 0, TGT_HASH0, 16'h00C3));
+    ops.push_back(new_op(pipe, 1, TGT_HASH1, 16'h0011, ~word));
+    ops.push_back(new_op(pipe, 0, TGT_HASH1, 16'hFF11));
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 16'h3377, {64'h0, word[63:0]}));
+    ops.push_back(new_op(pipe, 0, TGT_CHILD, 16'h0077));
+    ops.push_back(new_op(pipe, 1, TGT_PARENT, 16'h00FF, {64'h0, word[127:64]}));
+    ops.push_back(new_op(pipe, 0, TGT_PARENT, 16'h003F));
+    ops.push_back(new_op(pipe, 1, TGT_DEFAULT, 16'h1234, {94'h0, word[33:0]}));
+    ops.push_back(new_op(pipe, 0, TGT_DEFAULT, 16'h4321));
+    foreach (ops[i]) ring_simple(ops[i]);
+    ops.delete();
+
+    // Tokens: configure buckets, write, read back refilled
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, 16'h0078,
+      {64'h0, make_child(1, 0, 0, 1, 62, 7, 9, burst(255, 4), burst(255, 6))}));
+    ops.push_back(new_op(pipe, 1, TGT_PARENT, 16'h003E,
+      {64'h0, make_parent(11, 13, burst(100, 4), burst(100, 6))}));
+    ops.push_back(new_op(pipe, 0, TGT_CTOKEN, 16'h0078));
+    ops.push_back(new_op(pipe, 0, TGT_PTOKEN, 16'h003E));
+    ops.push_back(new_op(pipe, 1, TGT_CTOKEN, 16'h1078, {64'h0, 24'd1000, 24'd3000, 16'hFFFF}));
+    ops.push_back(new_op(pipe, 1, TGT_PTOKEN, 16'h00FE, {64'h0, 24'd600, 24'd700, 16'h0123}));
+    ops.push_back(new_op(pipe, 0, TGT_CTOKEN, 16'h0078));
+    ops.push_back(new_op(pipe, 0, TGT_PTOKEN, 16'h003E));
+    foreach (ops[i]) begin
+      if (ops[i].target == TGT_CTOKEN || ops[i].target == TGT_PTOKEN) wait_tick_margin(600);
+      ring_simple(ops[i]);
+    end
+    ops.delete();
+    note("ring: every pipe target written and read");
+  endtask
+
+  // Policer with zero rates used to see whether a token write ran
+
+  task automatic setup_probe(input int pipe, input int child);
+    ring_op_t ops[$];
+    ops.push_back(new_op(pipe, 1, TGT_CHILD, child,
+      {64'h0, make_child(1, 0, 0, 0, 0, 0, 0, burst(250, 2), burst(250, 3))}));
+    probe_key[pipe] = fresh_key(pipe);
+    plan_entry(pipe, 1, probe_key[pipe], 0, make_entry(1, probe_key[pipe], 3000 + child, 77, child));
+    plan_flush(ops);
+    foreach (ops[i]) ring_simple(ops[i]);
+  endtask
+
+  // Packets that show whether the probe bucket is full
+  task automatic check_probe(input int pipe);
+    push_desc(pipe, next_handle_desc(pipe, probe_key[pipe], 1000, GREEN));
+    push_desc(pipe, next_handle_desc(pipe, probe_key[pipe], 1, GREEN));
+    push_desc(pipe, next_handle_desc(pipe, probe_key[pipe], 1000, GREEN));
+    push_desc(pipe, next_handle_desc(pipe, probe_key[pipe], 1, GREEN));
+    wait_stim(pipe);
+  endtask
+
+  // After a not-ready answer the write never ran; after done it ran before or after the reset
+  task automatic check_probe_state(input int pipe, input int status, input int delay);
+    ring_op_t op;
+    ring_resp_t resp;
+    logic [63:0] full_word;
+    logic [63:0] written_word;
+    op = new_op(pipe, 0, TGT_CTOKEN, probe_child);
+    op.apply = APPLY_NEVER;
+    wait_tick_margin(300);
+    full_word = {24'(burst_bytes(12'(burst(250, 2)))), 24'(burst_bytes(12'(burst(250, 3)))), 4'h0,
+                 slot_now(cycle + 1)[11:0]};
+    written_word = {24'd5, 24'd5, 4'h0, slot_now(cycle + 1)[11:0]};
+    ring_do(op, resp);
+    if (status == ST_NOTREADY && resp.value[63:0] !== full_word)
+      fail($sformatf("token write answered not ready by a core reset %0d cycles after its frame ran later: bucket %h",
+                     delay, resp.value[63:0]));
+    else if (status == ST_DONE && resp.value[63:0] !== full_word && resp.value[63:0] !== written_word)
+      fail($sformatf("token write cut by a core reset %0d cycles after its frame left bucket %h", delay,
+                     resp.value[63:0]));
+    else if (status != ST_DONE && status != ST_NOTREADY)
+      fail($sformatf("token write cut by a core reset %0d cycles after its frame answered with status %0d",
+                     delay, status));
+    if (resp.value[63:0] === written_word)
+      model[pipe].token_write(probe_child, {24'd5, 24'd5, 16'h0}, slot_now(cycle));
+  endtask
+
+  // Send a request right after a reset; not ready is allowed only while ready is low
+  task automatic request_after_reset(input int pipe, input int child);
+    ring_op_t op;
+    ring_resp_t resp;
+    int attempts;
+    attempts = 0;
+    do begin
+      op = new_op(pipe, 0, TGT_CHILD, child);
+      op.exp_status = -1;
+      if (attempts == 0) ring_align(ring_cycle + 1);
+      ring_do(op, resp);
+      attempts++;
+      if (resp.status != ST_DONE && resp.status != ST_NOTREADY)
+        fail($sformatf("request after reset answered with status %0d", resp.status));
+    end while (resp.status == ST_NOTREADY && attempts < 4);
+    settle();
+    if (resp.status != ST_DONE) fail("request after reset never done");
+    note($sformatf("reset: request in the first ring cycle after the reset done after %0d attempt(s)",
+                   attempts));
+  endtask
+
+  // Wait for the first cycle in which the core accepts descriptors again
+  task automatic wait_core_live();
+    while (!core_live) next_cycle();
+  endtask
+
+  // Core reset in mid-traffic, with a descriptor in the first accepted cycle
+  task automatic test_core_reset_traffic(input int first, input int last, input int low_cycles);
+    for (int p = first; p <= last; p++) begin
+      fill_mode[p] = FILL_FULL;
+      miss_percent[p] = 10;
+    end
+    wait_cycles(150);
+    core_reset(low_cycles);
+    wait_core_live();
+    for (int p = first; p <= last; p++) fill_mode[p] = FILL_LINE;
+    request_after_reset(first, 0);
+    wait_cycles(100);
+    drain();
+    for (int p = first; p <= last; p++) miss_percent[p] = 0;
+    report_checked($sformatf("reset: core reset of %0d cycles in mid-traffic", low_cycles));
+  endtask
+
+  // Core reset while a token write waits under full traffic
+  task automatic test_core_reset_op(input int pipe, input int low_cycles);
+    ring_op_t op;
+    ring_resp_t resp;
+    fill_mode[pipe] = FILL_FULL;
+    op = new_op(pipe, 1, TGT_CTOKEN, probe_child, {64'h0, 24'd5, 24'd5, 16'h0});
+    op.apply = APPLY_NEVER;
+    op.exp_status = ST_NOTREADY;
+    ring_send(op);
+    ring_wait_sent();
+    wait_ring(30);
+    core_reset(low_cycles);
+    wait_core_live();
+    fill_mode[pipe] = FILL_LINE;
+    push_desc(pipe, next_handle_desc(pipe, probe_key[pipe], 7, GREEN));
+    ring_wait(op.tag, resp, 600);
+    wait_cycles(300);
+    check_probe(pipe);
+    request_after_reset(pipe, probe_child);
+    drain();
+    report_checked($sformatf("reset: core reset of %0d cycle(s) during a waiting operation", low_cycles));
+  endtask
+
+  // Core reset at a sweep of times around one operation: never run after the reset
+  task automatic test_core_reset_sweep(input int pipe);
+    ring_op_t op;
+    ring_resp_t resp;
+    int done_count;
+    int notready_count;
+    done_count = 0;
+    notready_count = 0;
+    for (int delay = 0; delay < 120; delay += 9) begin
+      op = new_op(pipe, 1, TGT_CTOKEN, probe_child, {64'h0, 24'd5, 24'd5, 16'h0});
+      op.apply = APPLY_NEVER;
+      op.exp_status = -1;
+      ring_send(op);
+      ring_wait_sent();
+      wait_cycles(delay);
+      core_reset(2);
+      wait_core_live();
+      ring_wait(op.tag, resp);
+      wait_cycles(100);
+      check_probe_state(pipe, resp.status, delay);
+      if (resp.status == ST_DONE) done_count++;
+      if (resp.status == ST_NOTREADY) notready_count++;
+      drain();
+    end
+    settle();
+    report_checked($sformatf("reset: sweep of core resets around a token write, %0d done, %0d not ready",
+                             done_count, notready_count));
+  endtask
+
+  // Request sent while the core is held in reset
+  task automatic test_request_in_reset(input int pipe);
+    ring_op_t op;
+    ring_resp_t resp;
+    rst_req = 1;
+    wait_cycles(20);
+    op = new_op(pipe, 1, TGT_CTOKEN, probe_child, {64'h0, 24'd5, 24'd5, 16'h0});
+    op.apply = APPLY_NEVER;
+    op.exp_status = ST_NOTREADY;
+    ring_do(op, resp);
+    wait_cycles(50);
+    rst_req = 0;
+    wait_core_live();
+    wait_cycles(100);
+    check_probe(pipe);
+    drain();
+    report_checked("reset: request during a long core reset answered not ready");
+  endtask
+
+  // Ring reset in the middle of a frame while descriptors keep flowing
+  task automatic test_ring_reset_frame(input int pipe);
+    ring_op_t op;
+    ring_op_t check_op;
+    ring_resp_t resp;
+    int unsigned start;
+    logic [29:0] key;
+    int address;
+
+    key = pool_keys[pipe][0];
+    address = int'(hash0(key));
+    fill_mode[pipe] = FILL_LINE;
+    wait_cycles(50);
+
+    // Hash write cut after its fourth word
+    op = new_op(pipe, 1, TGT_HASH0, address, ~model[pipe].hash_word[0][address]);
+    op.apply = APPLY_NEVER;
+    op.tag = 6;
+    start = ring_cycle + 3;
+    ring_align(start);
+    ring_send(op);
+    while (ring_cycle < start + 1) next_ring();
+    ring_rst_req = 1;
+    while (ring_cycle < start + 3) next_ring();
+    ring_rst_req = 0;
+    ring_wait_sent();
+    wait_ring(80);
+    if (resp_seen[op.tag]) fail("a frame cut by a ring reset was answered");
+    ring_forget(op.tag);
+
+    // Frame whose header is the first word after the release
+    op = new_op(pipe, 1, TGT_HASH0, address, ~model[pipe].hash_word[0][address]);
+    op.apply = APPLY_NEVER;
+    op.tag = 5;
+    ring_rst_req = 1;
+    wait_ring(3);
+    ring_rst_req = 0;
+    ring_align(ring_cycle + 1 + RST_DELAY);
+    ring_send(op);
+    ring_wait_sent();
+    wait_ring(80);
+    if (resp_seen[op.tag]) fail("a frame starting in the first ring cycle after a ring reset was answered");
+    ring_forget(op.tag);
+
+    // Next whole frame is served and the word is unchanged
+    check_op = new_op(pipe, 0, TGT_HASH0, address);
+    check_op.tag = 4;
+    ring_do(check_op, resp);
+    drain();
+    report_checked("ring reset: frames cut or started at the release dropped, table unchanged");
+  endtask
+
+  // Ring reset while an operation waits; a request right after the release
+  task automatic test_ring_reset_op(input int pipe);
+    ring_op_t write_op;
+    ring_op_t read_op;
+    ring_resp_t resp;
+    logic [29:0] key;
+    int address;
+
+    // Traffic that hits the word under test
+    key = fresh_key(pipe);
+    address = int'(hash1(key));
+    pool_keys[pipe].push_back(key);
+    fill_mode[pipe] = FILL_FULL;
+    write_op = new_op(pipe, 1, TGT_HASH1, address, {make_entry(1, key, 5555, 666, 5), 64'h0});
+    write_op.apply = APPLY_PLACED;
+    write_op.tag = 1;
+    ring_send(write_op);
+    ring_wait_sent();
+    wait_ring(40);
+
+    // Ring reset; the waiting operation's answer is discarded
+    ring_reset(2);
+    ring_forget(write_op.tag);
+    read_op = new_op(pipe, 0, TGT_HASH1, address);
+    read_op.apply = APPLY_PLACED;
+    read_op.tag = 2;
+    ring_align(ring_first_accept + 1);
+    ring_send(read_op);
+    wait_cycles(400);
+    if (resp_seen[read_op.tag]) fail("request answered while the node's core operation still waits");
+
+    // Give the stale write its slot, then the new read its own
+    push_filler(pipe, 1);
+    push_ctrl(pipe, write_op);
+    wait_ring(60);
+    push_filler(pipe, 3);
+    push_ctrl(pipe, read_op);
+    ring_wait(read_op.tag, resp);
+    wait_cycles(20);
+    fill_mode[pipe] = FILL_NONE;
+    drain();
+    ring_simple(new_op(pipe, 0, TGT_HASH1, address));
+    void'(pool_keys[pipe].pop_back());
+    report_checked("ring reset: waiting operation completed silently, new request answered");
+  endtask
