@@ -34,3 +34,10 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Scan chains are stitched in the layout; the RTL declares the ports with outputs tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are built by the flow after placement, and the test controls are held off in functional mode"

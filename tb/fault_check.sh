@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/tb/fault
+out=${TB_OUT:-build/tb}/fault
 mkdir -p "$out"
 
 # The real pipe under another name, so that the wrapper takes its place

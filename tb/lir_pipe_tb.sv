@@ -328,6 +328,7 @@ module lir_pipe_tb;
       "forward": begin
         std_setup(0, 0);
         test_forward(0, 1);
+        test_meter_rates();
       end
       "wrap": test_wrap();
       "resets": begin
@@ -352,6 +353,9 @@ module lir_pipe_tb;
       "lookup": begin
         test_lookup(0);
         readback_pipe(0, 40, 44);
+        core_reset(3);
+        wait_core_live();
+        test_every_bucket(0);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -17,6 +17,10 @@
   localparam int FILL_LINE = 2;
   localparam int FILL_LOAD = 3;
 
+  // Filler length modes besides a fixed length
+  localparam int LENGTH_RANDOM = -1;
+  localparam int LENGTH_LONG   = -2;
+
   // Model update of a ring operation
   localparam int APPLY_AT_RESPONSE = 0;
   localparam int APPLY_PLACED      = 1;
@@ -116,6 +120,7 @@
   logic [29:0] pool_keys[NQ][$];
   int      miss_percent[NQ];
   int      fill_length[NQ];
+  bit      fill_rotate[NQ];
   int      handle_next[NQ];
 
   // Core reset and time base
@@ -202,6 +207,22 @@
     return 3;
   endfunction
 
+  // Mostly the longest length, so that byte counters reach their upper bits
+  function automatic int long_length();
+    if (rng.range(0, 15) == 0) return rng.range(0, 16383);
+    return 16383;
+  endfunction
+
+  // Ingress colors in a fixed rotation, a third each, color 3 standing for half the reds
+  function automatic int rotated_color(input int pipe);
+    case (handle_next[pipe] % 6)
+      0, 3: return GREEN;
+      1, 4: return YELLOW;
+      2: return RED;
+      default: return 3;
+    endcase
+  endfunction
+
   function automatic logic [29:0] random_key();
     return make_key(rng.range(0, 15), rng.range(0, 2), rng.range(0, 4095), rng.range(0, 4095));
   endfunction
@@ -211,10 +232,14 @@
     int length;
     if (pool_keys[pipe].size() == 0 || rng.range(0, 99) < miss_percent[pipe]) key = random_key();
     else key = pool_keys[pipe][rng.range(0, pool_keys[pipe].size() - 1)];
-    length = fill_length[pipe] >= 0 ? fill_length[pipe] : random_length();
+    case (fill_length[pipe])
+      LENGTH_RANDOM: length = random_length();
+      LENGTH_LONG: length = long_length();
+      default: length = fill_length[pipe];
+    endcase
     handle_next[pipe]++;
-    return make_desc(key, length, random_color(), handle_next[pipe][20:0],
-                     {rng.next(), rng.next()} >> 35);
+    return make_desc(key, length, fill_rotate[pipe] ? rotated_color(pipe) : random_color(),
+                     handle_next[pipe][20:0], {rng.next(), rng.next()} >> 35);
   endfunction
 
   function automatic logic [95:0] next_handle_desc(input int pipe, input logic [29:0] key,

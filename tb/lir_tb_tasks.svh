@@ -356,7 +356,8 @@
       fill_mode[p] = FILL_NONE;
       line_phase[p] = 0;
       miss_percent[p] = 0;
-      fill_length[p] = -1;
+      fill_length[p] = LENGTH_RANDOM;
+      fill_rotate[p] = 0;
       handle_next[p] = p << 17;
     end
     desc_valid = '0;

@@ -6,6 +6,7 @@
   int           fwd_next_parent;
   int           probe_child;
   logic [29:0]  probe_key[NQ];
+  logic [29:0]  rate_keys[NQ][4];
 
   function automatic int burst(input int mantissa, input int shift);
     return (mantissa << 4) | shift;
@@ -488,6 +489,16 @@
     if (resp_seen[op.tag]) fail("a frame one word long was answered");
     ring_forget(op.tag);
     ring_simple(new_op(pipe, 0, TGT_CHILD, 9));
+
+    // Alternate good and bad requests
+    for (int i = 0; i < 4; i++) begin
+      ring_simple(new_op(pipe, 0, i % 2 ? TGT_DEFAULT : TGT_CHILD, 9));
+      op = new_op(pipe, i % 2, i % 2 ? TGT_PARENT : TGT_HASH1, 9, 128'h77);
+      op.length = i % 2 ? 3 : 1;
+      make_bad(op);
+      ring_do(op, resp);
+    end
+    ring_simple(new_op(pipe, 0, TGT_HASH0, 9));
     note("ring: bad requests answered, frames of a wrong size dropped");
   endtask
 
@@ -785,4 +796,267 @@
     ring_simple(new_op(pipe, 0, TGT_HASH1, address));
     void'(pool_keys[pipe].pop_back());
     report_checked("ring reset: waiting operation completed silently, new request answered");
+  endtask
+
+  // Send operations that wait under full traffic for their slots
+  task automatic send_waiting(inout ring_op_t ops[$]);
+    foreach (ops[i]) begin
+      ops[i].apply = APPLY_PLACED;
+      fill_mode[ops[i].pipe] = FILL_FULL;
+    end
+    foreach (ops[i]) ring_send(ops[i]);
+    ring_wait_sent();
+    wait_ring(40);
+  endtask
+
+  // Wait for the placed slots and their answers
+  task automatic finish_waiting(inout ring_op_t ops[$]);
+    ring_resp_t resp;
+    foreach (ops[i]) wait_stim(ops[i].pipe);
+    foreach (ops[i]) ring_wait(ops[i].tag, resp);
+    drain();
+  endtask
+
+  // Find the first slot free on every pipe
+  function automatic int unsigned common_slot(input int lead);
+    int unsigned slot;
+    slot = cycle + 1 + lead;
+    for (int p = 0; p < NP; p++)
+      if (cycle + 1 + stim_q[p].size() > slot) slot = cycle + 1 + stim_q[p].size();
+    return slot;
+  endfunction
+
+  // Find a slot that a tick follows. At the top this is the tick cycle; at a pipe the slot
+  // carries the tick.
+  function automatic int unsigned tick_slot(input int lead);
+    int unsigned slot;
+    slot = common_slot(lead);
+    if (IS_TOP) slot += tick_period - 1 - (slot - time_base_cycle) % tick_period;
+    return slot;
+  endfunction
+
+  // Place one control slot on every pipe in the same cycle
+  task automatic place_ops(inout ring_op_t ops[$]);
+    int unsigned slot;
+    send_waiting(ops);
+    slot = common_slot(2);
+    foreach (ops[i]) begin
+      align_to(ops[i].pipe, slot, 1);
+      push_ctrl(ops[i].pipe, ops[i]);
+    end
+    finish_waiting(ops);
+  endtask
+
+  // Address a child bucket (0 to 255) or a parent bucket (256 to 319)
+  function automatic ring_op_t token_op(input int pipe, input int bucket, input bit write,
+                                       input logic [63:0] value = '0);
+    if (bucket < 256) return new_op(pipe, write, TGT_CTOKEN, bucket, {64'h0, value});
+    return new_op(pipe, write, TGT_PTOKEN, bucket - 256, {64'h0, value});
+  endfunction
+
+  // Send three packets on one bucket set of every pipe
+  task automatic rate_case(input int set, input int distance, input bit tick_between,
+                           input int color);
+    int unsigned slot;
+    if (IS_TOP && !tick_between) wait_tick_margin(3 * distance + 8);
+    slot = tick_between ? tick_slot(1) : common_slot(0);
+    for (int p = 0; p < NP; p++) begin
+      align_to(p, slot, 0);
+      push_desc(p, next_handle_desc(p, rate_keys[p][set], 3000 + 100 * distance, GREEN));
+      if (!IS_TOP && tick_between) tick_last(p);
+      push_idle(p, distance - 1);
+      push_desc(p, next_handle_desc(p, rate_keys[p][set], 5000 + 7 * p, color));
+      push_idle(p, distance - 1);
+      push_desc(p, next_handle_desc(p, rate_keys[p][set], 700, YELLOW));
+    end
+    drain();
+  endtask
+
+  // Read one bucket of every pipe once the pipes' time has reached a tick count
+  task automatic read_at_time(input int bucket, input longint unsigned now);
+    ring_op_t ops[$];
+    int unsigned slot;
+    for (int p = 0; p < NP; p++) ops.push_back(token_op(p, bucket, 0));
+    send_waiting(ops);
+    slot = common_slot(2);
+    if (IS_TOP && slot_now(slot) < now) slot = time_base_cycle + int'(now - time_offset) * tick_period;
+    if (slot_now(slot) < now || slot_now(slot) > now + 5)
+      fail($sformatf("bench: bucket %0d read at time %0d, planned for %0d", bucket, slot_now(slot), now));
+    foreach (ops[i]) begin
+      align_to(ops[i].pipe, slot, 1);
+      push_ctrl(ops[i].pipe, ops[i]);
+    end
+    finish_waiting(ops);
+  endtask
+
+  // High rates and large bursts on children 240 to 243 and parents 56 to 59
+  task automatic test_meter_rates();
+    ring_op_t ops[$];
+    int length[NQ];
+    int address;
+    int buckets[4];
+    int unsigned slot;
+    longint unsigned wrap_time;
+
+    // Write policers and entries on every pipe
+    for (int p = 0; p < NP; p++) begin
+      length[p] = rng.range(1500, 4000);
+      ops.push_back(new_op(p, 1, TGT_CHILD, 240,
+        {64'h0, make_child(1, 1, 0, 1, 56, 4095, 4095, 12'hFFF, 12'hFFF)}));
+      ops.push_back(new_op(p, 1, TGT_PARENT, 56, {64'h0, make_parent(4095, 4095, 12'hFFF, 12'hFFF)}));
+      ops.push_back(new_op(p, 1, TGT_CHILD, 241,
+        {64'h0, make_child(1, 1, 0, 1, 57, rng.range(1, 4094), rng.range(1, 4094), 12'hFFF, 12'hFFF)}));
+      ops.push_back(new_op(p, 1, TGT_PARENT, 57,
+        {64'h0, make_parent(rng.range(1, 4094), rng.range(1, 4094), 12'hFFF, 12'hFFF)}));
+      ops.push_back(new_op(p, 1, TGT_CHILD, 242,
+        {64'h0, make_child(1, 0, 0, 1, 58, length[p] - 1, length[p] - 1, burst(255, 9 + p % 3),
+                           burst(255, 10 - p % 2))}));
+      ops.push_back(new_op(p, 1, TGT_PARENT, 58,
+        {64'h0, make_parent(length[p] - 1, length[p] - 1, burst(255, 11 - p % 3), burst(255, 9 + p % 3))}));
+      ops.push_back(new_op(p, 1, TGT_CHILD, 243,
+        {64'h0, make_child(1, 0, 0, 1, 59, 4095, 4095, 12'hFFF, 12'hFFF)}));
+      ops.push_back(new_op(p, 1, TGT_PARENT, 59, {64'h0, make_parent(4095, 4095, 12'hFFF, 12'hFFF)}));
+      for (int t = 0; t < 2; t++) begin
+        address = free_address(p, t);
+        for (int position = 0; position < 2; position++) begin
+          rate_keys[p][2 * t + position] = key_for(t, address);
+          plan_entry(p, t, rate_keys[p][2 * t + position], position,
+                     make_entry(1, rate_keys[p][2 * t + position], 6000 + 4 * p + 2 * t + position,
+                                300 + p, 240 + 2 * t + position));
+        end
+      end
+    end
+    plan_flush(ops);
+    ring_batch(ops);
+
+    // Take 8,000 bytes from the full buckets of child 243 and parent 59. Twelve ticks of 4,095
+    // later the refill passes the burst by more than 32,768 bytes and wraps 23 bits, so that
+    // only the headroom compare clamps it.
+    slot = tick_slot(1);
+    wrap_time = slot_now(slot) + 12;
+    for (int p = 0; p < NP; p++) begin
+      align_to(p, slot, 0);
+      push_desc(p, next_handle_desc(p, rate_keys[p][3], 8000, GREEN));
+      if (!IS_TOP) begin
+        tick_last(p);
+        for (int i = 1; i < 12; i++) begin
+          push_idle(p);
+          tick_last(p);
+        end
+      end
+    end
+    drain();
+
+    // Write tokens far below the bursts, so that no step is clamped
+    buckets = '{240, 256 + 56, 241, 256 + 57};
+    foreach (buckets[b]) begin
+      ops.delete();
+      for (int p = 0; p < NP; p++)
+        ops.push_back(token_op(p, buckets[b], 1, {24'(rng.range(300000, 400000)),
+                                                  24'(rng.range(500000, 600000)), 16'h0}));
+      place_ops(ops);
+    end
+    read_at_time(243, wrap_time);
+    read_at_time(256 + 59, wrap_time);
+    report_checked("meter rates: refills past 2^23 clamped to a burst of 0xFFF");
+
+    // Refill to one byte under the burst
+    for (int round = 0; round < 2; round++) begin
+      ops.delete();
+      for (int p = 0; p < NP; p++) ops.push_back(token_op(p, round ? 256 + 58 : 242, 0));
+      send_waiting(ops);
+      slot = tick_slot(2);
+      foreach (ops[i]) begin
+        align_to(ops[i].pipe, slot, 1);
+        push_desc(ops[i].pipe, next_handle_desc(ops[i].pipe, rate_keys[ops[i].pipe][2],
+                                                length[ops[i].pipe], GREEN));
+        if (!IS_TOP) tick_last(ops[i].pipe);
+        push_filler(ops[i].pipe, 5);
+        push_ctrl(ops[i].pipe, ops[i]);
+      end
+      finish_waiting(ops);
+    end
+    report_checked("meter rates: refills one byte under large bursts read back");
+
+    // Send close packets across a tick and within one
+    for (int set = 0; set < 2; set++)
+      for (int distance = 1; distance <= 5; distance++) begin
+        rate_case(set, distance, 1, GREEN);
+        if (distance == 1) begin
+          rate_case(set, distance, 1, YELLOW);
+          rate_case(set, distance, 1, RED);
+        end
+        if (distance <= 3) rate_case(set, distance, 0, GREEN);
+      end
+    // Read the stepped buckets back
+    foreach (buckets[b]) begin
+      ops.delete();
+      for (int p = 0; p < NP; p++) ops.push_back(token_op(p, buckets[b], 0));
+      place_ops(ops);
+    end
+    report_checked("meter rates: steps of high rates between close packets read back");
+    if (!IS_TOP) long_refill(0);
+  endtask
+
+  // Place one operation in a pipe kept full
+  task automatic place_in_traffic(input int pipe, input ring_op_t op);
+    ring_resp_t resp;
+    op.apply = APPLY_PLACED;
+    ring_send(op);
+    ring_wait_sent();
+    wait_ring(40);
+    push_ctrl(pipe, op);
+    ring_wait(op.tag, resp);
+  endtask
+
+  // Refill child 240 and parent 56 from nearly empty over 1,500 ticks, which is more than 2^22
+  // bytes. Full traffic holds refresh off, so that the read does the whole refill at once.
+  task automatic long_refill(input int pipe);
+    longint unsigned start;
+    fill_mode[pipe] = FILL_FULL;
+    auto_tick_period = 16;
+    place_in_traffic(pipe, token_op(pipe, 240, 1, {24'd1000, 24'd2000, 16'h0}));
+    place_in_traffic(pipe, token_op(pipe, 256 + 56, 1, {24'd3000, 24'd1500, 16'h0}));
+    start = slot_now(cycle + 1);
+    while (slot_now(cycle + 1) < start + 1500) next_cycle();
+    place_in_traffic(pipe, token_op(pipe, 240, 0));
+    place_in_traffic(pipe, token_op(pipe, 256 + 56, 0));
+    auto_tick_period = 0;
+    drain();
+    report_checked("meter rates: refills of 1,500 ticks at the highest rates read back");
+  endtask
+
+  // Written bit of every child and parent bucket. Child c uses parent c % 64 and all rates
+  // are zero, so a bucket that reads full again changes a final color.
+  task automatic test_every_bucket(input int pipe);
+    ring_op_t ops[$];
+    logic [29:0] keys[256];
+    int address;
+    int lengths[3];
+    for (int child = 0; child < 256; child++)
+      ops.push_back(new_op(pipe, 1, TGT_CHILD, child,
+        {64'h0, make_child(1, 0, child % 2, 1, child % 64, 0, 0, burst(255, 4), burst(188, 3))}));
+    for (int parent = 0; parent < 64; parent++)
+      ops.push_back(new_op(pipe, 1, TGT_PARENT, parent,
+        {64'h0, make_parent(0, 0, burst(150, 3), burst(255, 6))}));
+    for (int word = 0; word < 128; word++) begin
+      address = free_address(pipe, word % 2);
+      for (int position = 0; position < 2; position++) begin
+        keys[2 * word + position] = key_for(word % 2, address);
+        plan_entry(pipe, word % 2, keys[2 * word + position], position,
+                   make_entry(1, keys[2 * word + position], 5000 + 2 * word + position, 70,
+                              2 * word + position));
+      end
+    end
+    plan_flush(ops);
+    ring_batch(ops);
+    note("buckets: 256 children, 64 parents and their entries written");
+
+    // Send a full round, a red round and a parent yellow round
+    lengths = '{1000, 1000, 400};
+    foreach (lengths[round])
+      for (int child = 0; child < 256; child++)
+        push_desc(pipe, next_handle_desc(pipe, keys[child], lengths[round], GREEN));
+    drain();
+    report_checked("buckets: every child and parent bucket written once and read back by packets");
   endtask

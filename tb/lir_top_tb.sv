@@ -10,6 +10,7 @@ module lir_top_tb;
   localparam int RST_DELAY = 3;
   localparam int SCAN_W = 54;
   localparam string BENCH_NAME = "lir_top_tb";
+  localparam int COUNTER_CYCLES = 110000;
 
   `include "lir_tb_core.svh"
 
@@ -477,6 +478,67 @@ module lir_top_tb;
     read_counters("reset state");
   endtask
 
+  // Read the root targets in turn, then two back to back
+  task automatic test_root_reads(input int first_pair);
+    ring_op_t first, second;
+    ring_resp_t resp;
+    for (int pair = first_pair; pair < 24; pair += 3) begin
+      ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
+      ring_simple(new_op(-1, 0, TGT_COUNTER, pair));
+      ring_simple(new_op(-1, 0, TGT_IDENTITY, 0));
+    end
+
+    // Send a second request while the root holds the first
+    first = new_op(-1, 0, TGT_COUNTER, first_pair);
+    second = new_op(-1, 0, TGT_COUNTER, first_pair + 1);
+    second.exp_status = ST_BUSY;
+    ring_send(first, 1);
+    ring_send(second);
+    ring_wait(second.tag, resp);
+    ring_wait(first.tag, resp);
+    second.exp_status = ST_DONE;
+    second.tag = -1;
+    ring_simple(second);
+    note("root: targets read in turn, a request behind another answered busy, retry done");
+  endtask
+
+  // Drive every counter pair past 32,768 packets and 2^29 bytes
+  task automatic test_counters();
+    ring_op_t ops[$];
+    int unsigned start;
+
+    // Pass the ingress color through child 0 for every miss
+    for (int p = 0; p < NP; p++) begin
+      ops.push_back(new_op(p, 1, TGT_CHILD, 0, {64'h0, make_child(0, 1, p % 2, 0, 0, 0, 0, 0, 0)}));
+      ops.push_back(new_op(p, 1, TGT_DEFAULT, 0, {94'h0, make_default(p % 2, 8100 + p, 4100 + p, 0)}));
+      pool_keys[p].delete();
+      miss_percent[p] = 100;
+    end
+    ring_batch(ops);
+    note($sformatf("counters: %0d cycles of traffic with rotated colors and long packets",
+                   COUNTER_CYCLES));
+    start = cycle;
+    for (int p = 0; p < NP; p++) begin
+      fill_mode[p] = FILL_FULL;
+      fill_rotate[p] = 1;
+      fill_length[p] = LENGTH_LONG;
+    end
+
+    // Read pairs while the counters run
+    while (cycle - start < COUNTER_CYCLES) begin
+      wait_cycles(COUNTER_CYCLES / 8);
+      read_counter_bounded(int'((cycle / 7) % 24));
+    end
+    drain();
+    report_checked("counters: traffic on eight pipes");
+    for (int pair = 0; pair < 24; pair++)
+      if (counter_packets[pair] < 32768 || counter_bytes[pair] < 1 << 29)
+        fail($sformatf("bench: counter pair %0d reached only %0d packets, %0d bytes", pair,
+                       counter_packets[pair], counter_bytes[pair]));
+    read_counters("counters");
+    test_root_reads(1);
+  endtask
+
   task automatic run();
     bench_setup();
     fork
@@ -508,8 +570,12 @@ module lir_top_tb;
       "forward": begin
         std_setup(2, 2);
         test_forward(2, 0);
+        test_meter_rates();
       end
-      "reset_state": test_reset_state();
+      "reset_state": begin
+        test_reset_state();
+        test_counters();
+      end
       "ring_multi": begin
         std_setup(0, 7);
         test_multi();

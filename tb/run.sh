@@ -15,11 +15,12 @@ tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=("${all[@]}")
 
 # XINIT=1 starts every variable at a random value, as the gate-level runs do
-out=build/tb/$which
+base=${TB_OUT:-build/tb}
+out=$base/$which
 build_flags=()
 run_flags=()
 if [ "${XINIT:-0}" = 1 ]; then
-  out=build/tb/$which-xinit
+  out=$base/$which-xinit
   build_flags=(--x-initial unique --x-assign unique)
   run_flags=(+verilator+rand+reset+2 "+verilator+seed+${SEED:-7}")
 fi
