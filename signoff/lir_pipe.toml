@@ -3,7 +3,7 @@ include = "signoff/lir_pipe.limits.toml"
 design = "designs/lir_pipe.json"
 
 [files]
-synth = "build/lir_pipe/synth/lir_pipe.v"
+synth = "build/lir_pipe/1_synth.v"
 odb = "build/lir_pipe/final/lir_pipe.odb"
 gds = "build/lir_pipe/final/lir_pipe.gds"
 

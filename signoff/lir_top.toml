@@ -3,7 +3,7 @@ include = "signoff/lir_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/lir_top/synth/lir_top.v"
+synth = "build/lir_top/1_synth.v"
 odb = "build/lir_top/final/lir_top.odb"
 gds = "build/lir_top/final/lir_top.gds"
 
@@ -17,6 +17,13 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/lir_top.sdc"]
 vars = { MODE = "shift" }
+
+# The hardened partition: abstract and timing views of its placed database
+[[macro]]
+name = "lir_pipe"
+lef = "build/lir_pipe/views/lir_pipe.lef"
+gds = "build/lir_pipe/final/lir_pipe.gds"
+lib = { slow = "build/lir_pipe/views/lir_pipe_SS.lib", typical = "build/lir_pipe/views/lir_pipe_TT.lib", fast = "build/lir_pipe/views/lir_pipe_FF.lib" }
 
 # Kit macros with the project's own models
 [[macro]]
