@@ -5,7 +5,7 @@ PYTHON ?= python3
 LEVELS := lir_pipe lir_top
 
 .DEFAULT_GOAL := all
-.PHONY: all test vectors model-check x-check signoff clean
+.PHONY: all test vectors model-check x-check pictures signoff clean
 
 include flow.mk
 
@@ -48,6 +48,17 @@ CHECKS := model=model-check \
 
 test:
 	scripts/run_checks.sh $(CHECKS)
+
+# Layout pictures for runs/, drawn by KLayout from DEF
+picture = @mkdir -p build/pictures; \
+	CHECKPOINT=$(1) DEF=build/pictures/$(notdir $(basename $(1))).def openroad -no_init -exit scripts/write_def.tcl > /dev/null; \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(CURDIR)/build/pictures/$(notdir $(basename $(1))).def -rd out_file=$(2) \
+	  -rd extra_lefs="$(CURDIR)/build/lir_pipe/views/lir_pipe.lef" $(3) -r scripts/layout_picture.py
+
+pictures: build/lir_pipe/4_place.odb build/lir_top/4_place.odb
+	$(call picture,build/lir_pipe/4_place.odb,runs/lir_pipe_place.png)
+	$(call picture,build/lir_top/4_place.odb,runs/lir_top_place.png,-rd hide="M1 M2 V1 M7 M8 M9 V7 V8")
+	$(call picture,build/lir_top/4_place.odb,runs/lir_top_small.png,-rd hide="M1 M2 V1 M7 M8 M9 V7 V8" -rd size="480x260")
 
 clean:
 	rm -rf build/lir_pipe build/lir_top build/signoff build/checks

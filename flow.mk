@@ -53,6 +53,7 @@ endef
 # lir_pipe
 
 PIPE_OUT := build/lir_pipe
+export PIPE_OUT
 PIPE_SETTINGS := flow/lir_pipe.tcl constraints/lir_pipe.sdc
 
 $(PIPE_OUT)/1_synth.v: $(call stamp,pipe_1_synth_v,designs/lir_pipe.json $(call flow_rtl,lir_pipe) flow/scripts/synth.tcl flow/scripts/libs.tcl flow/lir_pipe.tcl)

@@ -8,6 +8,15 @@ the first synthesis. Run names refer to the records in ``runs/``.
 Partition floorplan
 -------------------
 
+The first synthesis gave 2,849 um2 of standard cells and 4,541 um2 of macros
+(run pipe-place-1). Utilization counts cells and macros over the core, as the
+plan's first outline does, so 56% gives a core of 13,196 um2. The macro rows set
+its width: two hash tables of 16.72 um, the 15 um channel between them and the
+five north-edge macros with their gaps need 128.9 um. The core is therefore
+128.9 x 102.6 um and the partition 131.1 x 105.0 um (run pipe-place-2), about
+26 um wider than tall. The die height is rounded up so that the reserved
+tracks line up in MX (below).
+
 Every pin of ``lir_pipe`` is on its local south edge, which faces the spine of
 the top in both rows. Descriptor pins fill the west half of that edge in bit
 order, result pins the east half, and the ring, clock, reset, tick, test and
@@ -26,6 +35,12 @@ beside its pin edge.
 
 Top floorplan
 -------------
+
+Four partitions of 131.1 um with three 10.6 um channels and edge strips for the
+port registers give a die 568.9 um wide, and the 2:1 shape makes it 284.4 um
+tall. After the two rows of partitions, the spine between them is about 69 um,
+wider than the 40 um first estimate, and holds the top's 20,000 cells of own
+logic (run top-place-1).
 
 The die is a 2:1 rectangle. The partitions stand in two rows of four, pipes 0
 to 3 in the north row (R0) and 4 to 7 in the south row (MX), west to east, so

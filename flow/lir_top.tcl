@@ -4,7 +4,8 @@
 set vt_flavors {LVT SLVT}
 # The partition's memories are read too, so that its RTL elaborates; the top has none of its own
 set kit_macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
-set hard_blocks {lir_pipe build/lir_pipe/views}
+set partition_out [expr {[info exists ::env(PIPE_OUT)] ? $::env(PIPE_OUT) : "build/lir_pipe"}]
+set hard_blocks [list lir_pipe $partition_out/views]
 set clock_period 1200
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*}

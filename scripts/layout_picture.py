@@ -1,5 +1,5 @@
 # Layout picture of a placed or routed block
-#   klayout -zz -rd def_file=X.def -rd out_file=X.png [-rd extra_lefs="a.lef b.lef"] -r scripts/layout_picture.py
+#   klayout -zz -rd def_file=X.def -rd out_file=X.png [-rd extra_lefs="a.lef b.lef"] [-rd hide="M1 M2"] [-rd size="1000x900"] -r scripts/layout_picture.py
 import os
 
 import pya
@@ -21,7 +21,7 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-hidden = ("M1", "M2", "V1")
+hidden = tuple(globals().get("hide", "M1 M2 V1").split())
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
@@ -31,5 +31,6 @@ while not layer.at_end():
     layer.next()
 view.zoom_fit()
 
-view.save_image(out_file, 1000, 900)
+width, height = (int(number) for number in globals().get("size", "1000x900").split("x"))
+view.save_image(out_file, width, height)
 print(f"picture: {out_file}")

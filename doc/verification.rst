@@ -1,0 +1,124 @@
+Verification
+============
+
+Two self-checking testbenches, written from the specification and the interface
+document, drive only the ports of the design. ``tb/lir_top_tb.sv`` tests
+``lir_top`` with its eight partitions in RTL, and ``tb/lir_pipe_tb.sv`` tests one
+``lir_pipe``. Both share a scoreboard (``tb/lir_tb_pkg.sv``) that implements the
+lookup, both hashes and the meters in SystemVerilog, a ring master that checks
+every response by its tag, and the scenarios. Every result is checked against
+the scoreboard at its exact latency (13 cycles at the top, 11 at the partition).
+The partition's ``vectors`` run also reads the reference model's scenarios from
+``tests/cases`` and checks every result against the model's expected values.
+
+You run the benches through the sign-off tool, which builds them with Verilator
+and passes each run's plusarg::
+
+    make function-lir_top
+    make function-lir_pipe
+
+``tb/run.sh pipe|top [RUN ...]`` builds and runs them directly, and with
+``XINIT=1`` every variable starts random, as in gate-level runs.
+
+Runs
+----
+
+========================= =======================================================
+run                       what it covers
+========================= =======================================================
+top ``workload``          all eight pipes fed every cycle, then at line rate;
+                          throughput and latency figures; the power activity
+top ``lookup``            hits in all four entry positions, misses with and
+                          without discard, drop on red, root operations, bad
+                          requests, tick period below 16
+top ``forward``           R1 at the top; large bursts at the highest rates with
+                          forwarding across ticks on every pipe
+top ``reset_state``       first packet on each bucket after a core reset; every
+                          counter pair past 32,768 packets, read during and after
+                          traffic; the root's busy answer and retry
+top ``ring_multi``        R3 and R7: requests to several nodes in flight, a second
+                          request to a busy node
+top ``ring_reset``        R4 and R6: ring reset while an operation waits and in
+                          the middle of a frame
+top ``core_reset``        R5: core reset in mid-traffic and during an operation, a
+                          one-cycle pulse, a descriptor and a request in the first
+                          cycle after
+top ``ctrl_rate``         control writes to every table at 5 of 7 slots; counters
+                          bounded while traffic runs and exact after
+top ``ring_stream``       second-review case S2: ten-word writes streamed with
+                          single gaps and reads for pipe 0
+top ``refresh_round``     second-review case S1: policers configured after a full
+                          refresh round find full buckets
+top ``wrap``              stamp wrap at a tick period of 16
+pipe ``workload``         full rate, throughput and latency figures
+pipe ``vectors``          the reference model's four scenarios, 2,777 results
+pipe ``forward``          R1 at distances 1 to 5, with and without a tick between,
+                          child, parent and shared parent, packet and control
+                          writers and control readers
+pipe ``wrap``             3,000 ticks idle past the clamp, a 4,196-tick wrap
+pipe ``resets``           reset cases at the partition
+pipe ``ring``             pass-through while the node answers, bad requests,
+                          wrong-size frames, every target, R7
+pipe ``lookup``           lookup cases; every child and parent bucket touched
+                          after a core reset
+========================= =======================================================
+
+A four-state Icarus run (``make x-check``) checks that no control output of
+``lir_top`` is unknown after reset, and that a run without reset fails.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The top
+catches 28 of 30 and 19 of 20, the partition 29 of 30 and 18 of 20. Line and
+branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
+partition. These figures come from the runs ``build/signoff/*.function`` and
+``build/signoff/*.coverage`` of the commit that added the mutant tests.
+
+The survivors below were studied and none can be seen at the ports. Each was
+answered with the test named, which passes on the mutant.
+
+==================================== =============================================
+survivor                             why no port-level test catches it
+==================================== =============================================
+top: root ``op_done`` stuck at 1     The root raises its acknowledge one cycle
+                                     early, on the edge that writes the answer, so
+                                     the answer is never read before it is
+                                     written. The request to acknowledge time is
+                                     below one ring cycle, so the ring side sees it
+                                     on the same edge either way. Tested by root
+                                     reads in turn with differing values.
+top: P2 read capture for every read  A later stage of the same slot captures again
+                                     before the operation finishes, so the last
+                                     value wins. Writes never capture. Only a
+                                     clock-gated register loads more often.
+top: root node request data clear    Only data words beyond the request's length
+                                     keep old values, and the root reads only word
+                                     0 of a one-word period write.
+pipe: P1 ``slot_valid`` stuck at 1   An idle slot marked valid carries no
+                                     descriptor, control or refresh flag, and every
+                                     RAM enable, capture and result valid is
+                                     qualified by one of them. Only the stage clock
+                                     gates open (power).
+pipe: ``done_status`` capture        The status depends only on fields held from
+                                     one acceptance to the next, and the ring side
+                                     samples it two synchronizer stages after the
+                                     acknowledge.
+pipe: stage clock gate enable at 1   Extra loads happen only in cycles whose
+                                     contents the next stage ignores (power).
+==================================== =============================================
+
+The clock gates' test enable is held at 0 under ``[[inserted]]``, so mutants
+that only show when it rises are set aside by the tool.
+
+Known limits
+------------
+
+* The top's ``wrap`` run restarts its own time base at the response to the
+  period write, which can be a few ticks off the design's. It only checks results
+  that such an error cannot change.
+* The every-bucket scenario runs only at the partition, because at the top it
+  would cost about 10 s of ring traffic.
+* Lost low bits of the refill headroom subtract stay invisible, because the
+  marking stage clamps at the burst again.
+* Gate-level simulation has not been run yet.

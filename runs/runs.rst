@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run of the flow from committed scripts. WNS, TNS and hold are at
+the slow corner (hold also at the fast one where given) in mode ``func``, with
+5% OCV and the 36 ps and 10 ps uncertainties, from the flow's own reports.
+Before the clock tree the clocks are ideal, so hold is only indicative.
+Records of the runs that decided something are beside this table.
+
+================= =========== ============= ========= ======= ========= ========== ===== =================================
+run               level       stage         WNS (ps)  TNS     hold (ps) overflow   DRC   area
+================= =========== ============= ========= ======= ========= ========== ===== =================================
+pipe-place-1      lir_pipe    placement     +35.2     0       -15.2     not run    --    131.1 x 101.4 um, 21,090 cells
+top-place-1       lir_top     placement     +129.7    0       -1.6      not run    --    568.9 x 284.4 um, 22,415 own cells
+pipe-place-2      lir_pipe    placement     +32.2     0       -15.4     not run    --    131.1 x 105.0 um, 21,081 cells
+================= =========== ============= ========= ======= ========= ========== ===== =================================
