@@ -76,6 +76,7 @@
   "spec": "doc/specification.rst",
   "model": "model/lir_model.py",
   "macros": [
+    "lir_pipe",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
