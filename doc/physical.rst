@@ -38,9 +38,9 @@ Top floorplan
 
 Four partitions of 131.1 um with three 10.6 um channels and edge strips for the
 port registers give a die 568.9 um wide, and the 2:1 shape makes it 284.4 um
-tall. After the two rows of partitions, the spine between them is about 69 um,
-wider than the 40 um first estimate, and holds the top's 20,000 cells of own
-logic (run top-place-1).
+tall. After the two rows of 105 um partitions, the spine between them is 62.2
+um, wider than the 40 um first estimate, and holds the top's 20,000 cells of own
+logic (run top-place-2).
 
 The die is a 2:1 rectangle. The partitions stand in two rows of four, pipes 0
 to 3 in the north row (R0) and 4 to 7 in the south row (MX), west to east, so

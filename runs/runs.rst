@@ -13,4 +13,5 @@ run               level       stage         WNS (ps)  TNS     hold (ps) overflow
 pipe-place-1      lir_pipe    placement     +35.2     0       -15.2     not run    --    131.1 x 101.4 um, 21,090 cells
 top-place-1       lir_top     placement     +129.7    0       -1.6      not run    --    568.9 x 284.4 um, 22,415 own cells
 pipe-place-2      lir_pipe    placement     +32.2     0       -15.4     not run    --    131.1 x 105.0 um, 21,081 cells
+top-place-2       lir_top     placement     +147.3    0       -0.9      not run    --    568.9 x 284.4 um, 22,368 own cells
 ================= =========== ============= ========= ======= ========= ========== ===== =================================

@@ -30,14 +30,14 @@ runs at both levels are open. What each target measures today:
 | mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function-lir_pipe` |
 | coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*` |
 | cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-place-2 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-place-1 |
-| cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-place-1 |
-| core clock 833 MHz, setup at SS | slack 0 or better at sign-off | +32.2 ps partition, +129.7 ps top, placed with ideal clocks | pipe-place-2, top-place-1 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-place-2 |
+| cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-place-2 |
+| core clock 833 MHz, setup at SS | slack 0 or better at sign-off | +32.2 ps partition, +147.3 ps top, placed with ideal clocks | pipe-place-2, top-place-2 |
 | hold at SS and FF | slack 0 or better | open until the clock tree | |
-| SLVT share | at most 25% of cells | partition 4.4%, top 0.7%, placed | pipe-place-2, top-place-1 |
+| SLVT share | at most 25% of cells | partition 4.4%, top 0.7%, placed | pipe-place-2, top-place-2 |
 | partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | pipe-place-2 |
-| plain channels | at most 12 um | 10.6 um | top-place-1 |
-| reserved M6 tracks, partition against top | aligned in R0 and MX | 12,680 of 12,680 aligned | top-place-1 |
+| plain channels | at most 12 um | 10.6 um | top-place-2 |
+| reserved M6 tracks, partition against top | aligned in R0 and MX | 13,128 of 13,128 aligned | top-place-2 |
 | skew through the hierarchy | 100 ps per domain | open until the clock tree | |
 | static IR drop | 1% partition, 2% top | open; a hand estimate of the partition grid read 6.6% | pipe-place-1 record |
 | sign-off | SIGNOFF PASS at both levels | not run beyond `lock`, `design`, `bench`, `mutants`, `coverage` and `--early` | |
