@@ -8,8 +8,13 @@ LEVELS := lir_pipe lir_top
 .PHONY: all test vectors model-check x-check pictures signoff clean
 
 include flow.mk
+include flow/backend.mk
 
-all: lir_pipe-place lir_top-place
+all: lir_pipe-gds lir_pipe-views lir_top-place
+
+# Every level as far as the flow goes, the sign-off runs and the project's own checks;
+# the top is not routed yet, so its sign-off run is left out
+signoff: lir_pipe-signoff lir_pipe-ir lir_top-ir scan-shift x-check
 
 # Reference model and its vectors
 vectors:
@@ -43,6 +48,7 @@ CHECKS := model=model-check \
           floorplan_pipe=lir_pipe-check \
           floorplan_bad=lir_pipe-check-bad \
           stage_checks_bad=lir_pipe-checks-bad \
+          scan_shift_bad=scan-shift-bad \
           early_pipe=early-lir_pipe \
           early_top=early-lir_top
 

@@ -12,14 +12,14 @@ flow_rtl = $(if $(wildcard $(call flow_design,$(1))),$(shell $(FLOW_PYTHON) -c \
 
 # Content stamps: a stage is redone when the content of its committed inputs changes,
 # not their dates, so that a fresh checkout reuses a kept build folder
-FLOW_STAMPS := build/stamps
+# kept in each level's output folder
 define content_stamp
-$(FLOW_STAMPS)/$(1).md5: FORCE
-	@mkdir -p $(FLOW_STAMPS)
+$(1).md5: FORCE
+	@mkdir -p $(dir $(1))
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-stamp = $(eval $(call content_stamp,$(1),$(2)))$(FLOW_STAMPS)/$(1).md5
+stamp = $(eval $(call content_stamp,$(1),$(2)))$(1).md5
 .PHONY: FORCE
 
 # Run one OpenROAD stage: level, output folder, script, log name
@@ -56,26 +56,26 @@ PIPE_OUT := build/lir_pipe
 export PIPE_OUT
 PIPE_SETTINGS := flow/lir_pipe.tcl constraints/lir_pipe.sdc
 
-$(PIPE_OUT)/1_synth.v: $(call stamp,pipe_1_synth_v,designs/lir_pipe.json $(call flow_rtl,lir_pipe) flow/scripts/synth.tcl flow/scripts/libs.tcl flow/lir_pipe.tcl)
+$(PIPE_OUT)/1_synth.v: $(call stamp,$(PIPE_OUT)/stamps/1_synth_v,designs/lir_pipe.json $(call flow_rtl,lir_pipe) flow/scripts/synth.tcl flow/scripts/libs.tcl flow/lir_pipe.tcl)
 	$(call flow_synth,lir_pipe,$(PIPE_OUT))
 
-$(PIPE_OUT)/2_floorplan.odb: $(PIPE_OUT)/1_synth.v $(call stamp,pipe_2_floorplan_odb,$(PIPE_SETTINGS) $(FLOW_COMMON) flow/scripts/floorplan_pipe.tcl flow/scripts/geometry.tcl)
+$(PIPE_OUT)/2_floorplan.odb: $(PIPE_OUT)/1_synth.v $(call stamp,$(PIPE_OUT)/stamps/2_floorplan_odb,$(PIPE_SETTINGS) $(FLOW_COMMON) flow/scripts/floorplan_pipe.tcl flow/scripts/geometry.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),floorplan_pipe,2_floorplan)
 
-$(PIPE_OUT)/3_pdn.odb: $(PIPE_OUT)/2_floorplan.odb $(call stamp,pipe_3_pdn_odb,flow/scripts/pdn_pipe.tcl)
+$(PIPE_OUT)/3_pdn.odb: $(PIPE_OUT)/2_floorplan.odb $(call stamp,$(PIPE_OUT)/stamps/3_pdn_odb,flow/scripts/pdn_pipe.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),pdn_pipe,3_pdn)
 
-$(PIPE_OUT)/4_1_global_place.odb: $(PIPE_OUT)/3_pdn.odb $(call stamp,pipe_4_1_global_place_odb,flow/scripts/place_global.tcl flow/scripts/reports.tcl)
+$(PIPE_OUT)/4_1_global_place.odb: $(PIPE_OUT)/3_pdn.odb $(call stamp,$(PIPE_OUT)/stamps/4_1_global_place_odb,flow/scripts/place_global.tcl flow/scripts/reports.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),place_global,4_1_global_place)
 
-$(PIPE_OUT)/4_2_scan.odb: $(PIPE_OUT)/4_1_global_place.odb $(call stamp,pipe_4_2_scan_odb,flow/scripts/scan.tcl flow/scripts/scan_swap.tcl)
+$(PIPE_OUT)/4_2_scan.odb: $(PIPE_OUT)/4_1_global_place.odb $(call stamp,$(PIPE_OUT)/stamps/4_2_scan_odb,flow/scripts/scan.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),scan,4_2_scan)
 
-$(PIPE_OUT)/4_place.odb: $(PIPE_OUT)/4_2_scan.odb $(call stamp,pipe_4_place_odb,flow/scripts/place_detail.tcl)
+$(PIPE_OUT)/4_place.odb: $(PIPE_OUT)/4_2_scan.odb $(call stamp,$(PIPE_OUT)/stamps/4_place_odb,flow/scripts/place_detail.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),place_detail,4_place)
 
 # Each sign-off mode: constraints checked and timing reported on the placed design
-$(PIPE_OUT)/reports/4_place_%_timing.rpt: $(PIPE_OUT)/4_place.odb $(call stamp,pipe_reports_4_place_timing_rpt,flow/scripts/report_mode.tcl)
+$(PIPE_OUT)/reports/4_place_%_timing.rpt: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/reports_4_place_timing_rpt,flow/scripts/report_mode.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),report_mode,4_place_$*,CHECKPOINT=$< MODE=$*)
 
 # Views for the top: an abstract, and a timing model at each corner, written in a session of
@@ -83,10 +83,10 @@ $(PIPE_OUT)/reports/4_place_%_timing.rpt: $(PIPE_OUT)/4_place.odb $(call stamp,p
 PIPE_VIEWS := $(PIPE_OUT)/views/lir_pipe.lef $(foreach corner,SS TT FF,$(PIPE_OUT)/views/lir_pipe_$(corner).lib)
 flow_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-$(PIPE_OUT)/views/lir_pipe.lef: $(PIPE_OUT)/4_place.odb $(call stamp,pipe_views_lir_pipe_lef,flow/scripts/views.tcl)
+$(PIPE_OUT)/views/lir_pipe.lef: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lef,flow/scripts/views.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_lef,VIEW=lef)
 
-$(PIPE_OUT)/views/lir_pipe_%.lib: $(PIPE_OUT)/4_place.odb $(call stamp,pipe_views_lir_pipe_lib,flow/scripts/views.tcl)
+$(PIPE_OUT)/views/lir_pipe_%.lib: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lib,flow/scripts/views.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_$*,VIEW=$* CORNERS=$(call flow_lower,$*))
 
 .PHONY: lir_pipe-synth lir_pipe-floorplan lir_pipe-pdn lir_pipe-global-place lir_pipe-place \
@@ -128,25 +128,25 @@ lir_pipe-clean:
 TOP_OUT := build/lir_top
 TOP_SETTINGS := flow/lir_top.tcl constraints/lir_top.sdc
 
-$(TOP_OUT)/1_synth.v: $(PIPE_VIEWS) $(call stamp,top_1_synth_v,design.json $(call flow_rtl,lir_top) flow/scripts/synth.tcl flow/scripts/libs.tcl flow/lir_top.tcl)
+$(TOP_OUT)/1_synth.v: $(PIPE_VIEWS) $(call stamp,$(TOP_OUT)/stamps/1_synth_v,design.json $(call flow_rtl,lir_top) flow/scripts/synth.tcl flow/scripts/libs.tcl flow/lir_top.tcl)
 	$(call flow_synth,lir_top,$(TOP_OUT))
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v $(PIPE_VIEWS) $(PIPE_OUT)/4_place.odb $(call stamp,top_2_floorplan_odb,$(TOP_SETTINGS) $(FLOW_COMMON) flow/scripts/floorplan_top.tcl flow/scripts/geometry.tcl)
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v $(PIPE_VIEWS) $(PIPE_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/2_floorplan_odb,$(TOP_SETTINGS) $(FLOW_COMMON) flow/scripts/floorplan_top.tcl flow/scripts/geometry.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),floorplan_top,2_floorplan)
 
-$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb $(call stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl)
+$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb $(call stamp,$(TOP_OUT)/stamps/3_pdn_odb,flow/scripts/pdn_top.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),pdn_top,3_pdn)
 
-$(TOP_OUT)/4_1_global_place.odb: $(TOP_OUT)/3_pdn.odb $(call stamp,top_4_1_global_place_odb,flow/scripts/place_global.tcl flow/scripts/reports.tcl)
+$(TOP_OUT)/4_1_global_place.odb: $(TOP_OUT)/3_pdn.odb $(call stamp,$(TOP_OUT)/stamps/4_1_global_place_odb,flow/scripts/place_global.tcl flow/scripts/reports.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),place_global,4_1_global_place)
 
-$(TOP_OUT)/4_2_scan.odb: $(TOP_OUT)/4_1_global_place.odb $(call stamp,top_4_2_scan_odb,flow/scripts/scan.tcl flow/scripts/scan_swap.tcl)
+$(TOP_OUT)/4_2_scan.odb: $(TOP_OUT)/4_1_global_place.odb $(call stamp,$(TOP_OUT)/stamps/4_2_scan_odb,flow/scripts/scan.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),scan,4_2_scan)
 
-$(TOP_OUT)/4_place.odb: $(TOP_OUT)/4_2_scan.odb $(call stamp,top_4_place_odb,flow/scripts/place_detail.tcl)
+$(TOP_OUT)/4_place.odb: $(TOP_OUT)/4_2_scan.odb $(call stamp,$(TOP_OUT)/stamps/4_place_odb,flow/scripts/place_detail.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),place_detail,4_place)
 
-$(TOP_OUT)/reports/4_place_%_timing.rpt: $(TOP_OUT)/4_place.odb $(call stamp,top_reports_4_place_timing_rpt,flow/scripts/report_mode.tcl)
+$(TOP_OUT)/reports/4_place_%_timing.rpt: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/reports_4_place_timing_rpt,flow/scripts/report_mode.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),report_mode,4_place_$*,CHECKPOINT=$< MODE=$*)
 
 .PHONY: lir_top-synth lir_top-floorplan lir_top-pdn lir_top-global-place lir_top-place lir_top-check \
@@ -175,3 +175,35 @@ lir_top-check-bad: $(TOP_OUT)/4_place.odb
 
 lir_top-clean:
 	rm -rf $(TOP_OUT)
+
+# Scan shift: flush every chain of each level's placed netlist, the top with each partition's
+# own netlist in place of its block
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(PIPE_OUT)/4_place.odb $(TOP_OUT)/4_place.odb
+	PIPE_OUT=$(PIPE_OUT) TOP_OUT=$(TOP_OUT) tests/scan_shift.sh lir_pipe
+	PIPE_OUT=$(PIPE_OUT) TOP_OUT=$(TOP_OUT) tests/scan_shift.sh lir_top
+
+# The shift simulation must fail on a chain with one stage bypassed
+scan-shift-bad: $(PIPE_OUT)/4_place.odb
+	@echo "== lir_pipe: scan shift with tests/cases/scan_broken_chain.tcl, expected to fail"
+	@mkdir -p $(PIPE_OUT)/logs
+	@if PIPE_OUT=$(PIPE_OUT) tests/scan_shift.sh lir_pipe tests/cases/scan_broken_chain.tcl \
+	    > $(PIPE_OUT)/logs/scan_shift_bad.log 2>&1; then \
+	  echo "== lir_pipe: the broken chain passed the shift"; exit 1; \
+	fi
+	@grep -E '^(Case|chain|SCAN)' $(PIPE_OUT)/logs/scan_shift_bad.log
+	@grep -q -E '^chain [0-9]+: output follows the input (inverted )?after [0-9]+ cycles' \
+	    $(PIPE_OUT)/logs/scan_shift_bad.log || \
+	  { echo "== lir_pipe: the shorter chain was not found"; exit 1; }
+	@echo "== lir_pipe: scan shift failed as expected"
+
+# Static IR drop at the typical corner, against each level's share of the limit
+.PHONY: lir_pipe-ir lir_top-ir
+$(PIPE_OUT)/reports/ir_power_mw.txt: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/ir_power,flow/scripts/ir_report.tcl)
+	$(call flow_stage,lir_pipe,$(PIPE_OUT),ir_report,6_ir,CORNERS=tt)
+
+$(TOP_OUT)/reports/ir_power_mw.txt: $(TOP_OUT)/4_place.odb $(PIPE_OUT)/reports/ir_power_mw.txt $(call stamp,$(TOP_OUT)/stamps/ir_power,flow/scripts/ir_report.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),ir_report,6_ir,CORNERS=tt)
+
+lir_pipe-ir: $(PIPE_OUT)/reports/ir_power_mw.txt
+lir_top-ir: $(TOP_OUT)/reports/ir_power_mw.txt

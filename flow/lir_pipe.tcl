@@ -57,7 +57,7 @@ set track_offset {M6 0.016 M7 0.016}
 # Power
 set supply_pin_layer M6
 set supply_top_layer M6
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 
 # Scan

@@ -47,14 +47,11 @@ set supply_top_layer M9
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
-set m8_strap_pitch 10.8
-set m9_strap_pitch 10.8
+set m8_strap_pitch 5.4
+set m9_strap_pitch 5.4
 
 # Scan
 set scan_chains {clk 5 ring_clk 1}
-set untimed_endpoints {
-  {scan_out*} "the partitions' chains are not stitched yet, so their scan_out pins are constant and their views carry no arc"
-}
 set scan_chain_limit 1000
 
 # The top's own share of a core-clock path to or from a partition pin (ps)

@@ -2,10 +2,14 @@
 include = "signoff/lir_pipe.limits.toml"
 design = "designs/lir_pipe.json"
 
+# Build folder of this level; -D out=FOLDER judges another build
+[vars]
+out = "build/lir_pipe"
+
 [files]
-synth = "build/lir_pipe/1_synth.v"
-odb = "build/lir_pipe/final/lir_pipe.odb"
-gds = "build/lir_pipe/final/lir_pipe.gds"
+synth = "$out/1_synth.v"
+odb = "$out/final/lir_pipe.odb"
+gds = "$out/final/lir_pipe.gds"
 
 # Functional and scan shift modes
 [[mode]]

@@ -2,10 +2,14 @@
 include = "signoff/lir_top.limits.toml"
 design = "design.json"
 
+# Build folder of this level; -D out=FOLDER judges another build
+[vars]
+out = "build/lir_top"
+
 [files]
-synth = "build/lir_top/1_synth.v"
-odb = "build/lir_top/final/lir_top.odb"
-gds = "build/lir_top/final/lir_top.gds"
+synth = "$out/1_synth.v"
+odb = "$out/final/lir_top.odb"
+gds = "$out/final/lir_top.gds"
 
 # Functional and scan shift modes
 [[mode]]

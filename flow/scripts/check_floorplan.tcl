@@ -225,12 +225,15 @@ if {[llength $failures] == $before} {
   pass "routing layers to $signal_top, supplies to $supply_top_layer, reserved tracks on $reserved_layers"
 }
 
-# Scan: every flop a scan flop, SE on the scan_en tree, and the chains of each clock fit their limit
+# Scan: every flop but the synchronizer stages a scan flop, SE on the scan_en tree, and the
+# chains of each clock fit their limit
+source flow/scripts/scan_swap.tcl
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} { lappend scan_flops $inst } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+  if {[string match SDF* $master]} { lappend scan_flops $inst } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master] &&
+      ![regexp $scan_exempt [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

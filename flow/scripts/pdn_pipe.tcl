@@ -19,10 +19,21 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM grids: the core's M5 straps cross the macros' M4 supply bars
-define_pdn_grid -name sram -macro -cells $kit_macros -voltage_domains CORE \
+# SRAM grids: the core's M5 straps cross the RAMs' M4 supply bars
+set register_files [lsearch -all -inline -glob $kit_macros fakeregfile_*]
+set rams [lsearch -all -inline -not -glob $kit_macros fakeregfile_*]
+define_pdn_grid -name sram -macro -cells $rams -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Register files are narrow, so the core pitch gives them only three straps a rail. Give
+# them straps of their own at half that pitch to spread their current over more M4 vias.
+define_pdn_grid -name register_files -macro -cells $register_files -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch [expr {$m5_strap_pitch / 2}] -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

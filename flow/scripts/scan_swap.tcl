@@ -1,19 +1,27 @@
 # Scan flop swap
 
-# Replace every DFFHQNxN by SDFHxN of the same flavor, at the same place and under the same
-# name. SE goes to the scan_en port. SI takes the flop's own QN until the chains are stitched,
-# so that shift holds each flop and nothing floats; SDFH has only QN, so a stitched chain
-# will invert at every stage.
+# Synchronizer stages (lir_sync, lir_reset_sync) stay plain flops and join no chain
+set scan_exempt {_sync\.(first_stage|second_stage|q)_reg$}
+
+# Replace every other DFFHQNxN by SDFHxN of the same flavor, at the same place and under the
+# same name. SE goes to the scan_en port. SI takes the flop's own QN until the chains are
+# stitched, so that nothing floats; SDFH has only QN, so a stitched chain inverts at every stage.
 proc swap_scan_flops {} {
+  global scan_exempt
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_en [[$block findBTerm scan_en] getNet]
   if {$scan_en eq "NULL"} { error "scan_en drives no net" }
 
   set swapped 0
+  set exempt 0
   foreach inst [$block getInsts] {
     set old_master [$inst getMaster]
     if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$old_master getName] -> drive flavor]} continue
+    if {[regexp $scan_exempt [$inst getName]]} {
+      incr exempt
+      continue
+    }
     set new_master [$db findMaster SDFHx${drive}_$flavor]
     if {$new_master eq "NULL"} { error "no SDFHx${drive}_$flavor for [$inst getName]" }
 
@@ -44,16 +52,19 @@ proc swap_scan_flops {} {
     incr swapped
   }
   global_connect
-  puts "Scan swap: $swapped flops now SDFH, SE on scan_en, SI on own QN"
+  puts "Scan swap: $swapped flops now SDFH, SE on scan_en, SI on own QN; $exempt synchronizer stages kept"
   return $swapped
 }
 
-# Flops that are not scan flops, clock gates aside
+# Flops that are not scan flops, clock gates and synchronizer stages aside
 proc count_plain_flops {} {
+  global scan_exempt
   set plain {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF)} $name]} { lappend plain [$inst getName] }
+    if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF)} $name] && ![regexp $scan_exempt [$inst getName]]} {
+      lappend plain [$inst getName]
+    }
   }
   return $plain
 }

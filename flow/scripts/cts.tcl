@@ -1,0 +1,344 @@
+# Clock tree and repair
+
+source flow/scripts/load.tcl
+source flow/scripts/geometry.tcl
+source flow/scripts/reports.tcl
+open_checkpoint $out/4_place.odb
+read_constraints flow
+set_parasitics
+apply_padding
+set block [ord::get_db_block]
+
+# Find the timing pin of an instance pin
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Insert a named buffer ahead of some loads. insert_buffer appends a number to the names it is
+# given, so rename the buffer and its net afterwards.
+proc buffer_loads {iterms cell name location} {
+  set pins [lmap iterm $iterms {sta_pin $iterm}]
+  set net_arg [expr {[llength $pins] > 1 ? [list -net [[[lindex $iterms 0] getNet] getName]] : {}}]
+  set buffer [sta::sta_to_db_inst [insert_buffer {*}$net_arg -load_pins $pins -buffer_cell $cell \
+    -buffer_name $name -net_name $name -location $location]]
+  $buffer rename ${name}_buffer
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getNet] rename $name }
+  }
+  return $buffer
+}
+
+# Find the input of a cell
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  error "[$inst getName] has no input"
+}
+
+# Read a location in um
+proc location_of {inst} {
+  return [lmap value [$inst getLocation] {dbu_to_um $value}]
+}
+
+# Tell tree cells from sinks
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]
+}
+
+# Collect the sinks below a tree pin
+proc tree_sinks {iterm} {
+  set sinks {}
+  set pending [list $iterm]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set inst [$current getInst]
+    if {[[$inst getMaster] isBlock] || ![is_tree_cell $inst]} {
+      lappend sinks $current
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend pending $load }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Read late rising arrivals by clock and corner
+proc clock_arrivals {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Average the arrivals at some sinks
+proc mean_arrival {iterms clock corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set arrivals [clock_arrivals [sta_pin $iterm]]
+    if {![dict exists $arrivals $clock $corner]} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no $clock arrival at $corner: $arrivals"
+    }
+    set sum [expr {$sum + [dict get $arrivals $clock $corner]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Report latency, spread and SRAM offsets
+proc report_clock_tree {file} {
+  sta::worst_slack_cmd max
+  set times {}
+  set worst_slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    dict for {clock corners} [clock_arrivals $pin] {
+      dict for {corner time} $corners { dict lappend times [list $clock $corner] $time }
+    }
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  set lines {}
+  set means {}
+  foreach key [lsort [dict keys $times]] {
+    lassign $key clock corner
+    set values [lsort -real [dict get $times $key]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $clock $corner $mean
+    lappend lines [format "%s at %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $clock $corner [llength $values] [lindex $values 0] [lindex $values end] $mean \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  lappend lines [format "Register clock pins: slew at most %.1f ps" $worst_slew]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set pin [sta_pin $iterm]
+      set line [format "%s: slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+      dict for {clock corners} [clock_arrivals $pin] {
+        dict for {corner time} $corners {
+          append line [format ", at %s %.1f ps (%+.1f ps from the mean)" $corner $time \
+            [expr {$time - [dict get $means $clock $corner]}]]
+        }
+      }
+      lappend lines $line
+    }
+  }
+  set handle [open $file w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+  foreach corner {ss ff} { report_clock_skew -setup -scenes $corner >> $file }
+}
+
+# Report slack at each corner
+proc report_corner_slack {stage} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Buffer each SRAM clock pin. A pin loads 25 fF, so it gets a driver of its own, placed just
+# outside the pin strip, and the balancing below treats the buffer as a branch.
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set branches {}
+dict for {role inst} [find_macro_roles $macro_roles] {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  set x [expr {[pins_face_east $inst] ? $x1 + $pin_edge_keepout + 0.5 : $x0 - $pin_edge_keepout - 0.5}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {[$iterm getNet] eq "NULL"} { error "[$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
+    set box [$iterm getBBox]
+    set y [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer [buffer_loads [list $iterm] $sram_clock_buffer ${role}_[[$iterm getMTerm] getName] [list $x $y]]
+    dict set branches [$buffer getName] [list clk [input_iterm $buffer]]
+  }
+}
+puts "SRAM clock pins: [dict size $branches] behind their own $sram_clock_buffer"
+
+# Split sinks into compact groups
+proc bisect_sinks {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  set points {}
+  foreach iterm $iterms { lappend points [concat [location_of [$iterm getInst]] [list $iterm]] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -real -index [expr {$wide ? 0 : 1}] $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [bisect_sinks [lrange $sorted $half end] $size]]
+}
+
+# Find the middle of some sinks
+proc center_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Group the free-running registers. Each group of about 150 gets a root buffer, so that the
+# builder grows a subtree under it as deep as those under the clock gates.
+set free_root_buffer BUFx12f_ASAP7_75t_L
+set free_group_size 150
+foreach clock_port {clk ring_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set gates {}
+  set free {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } elseif {![dict exists $branches [$inst getName]]} {
+      lappend free $iterm
+    }
+  }
+  if {![llength $gates]} continue
+  set index 0
+  foreach group [bisect_sinks $free $free_group_size] {
+    set buffer [buffer_loads $group $free_root_buffer ${clock_port}_free_$index [center_of $group]]
+    dict set branches [$buffer getName] [list $clock_port [input_iterm $buffer]]
+    incr index
+  }
+  foreach gate $gates {
+    dict set branches [$gate getName] [list $clock_port [$gate findITerm CLK]]
+  }
+  puts "$clock_port: [llength $gates] clock gates, [llength $free] free-running sinks behind $index buffers"
+}
+
+# Build one tree per clock. Without -no_insertion_delay the builder moves the clock gates and
+# SRAM buffers onto a separate macro tree.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the branches. Each pass adds a delay buffer ahead of every branch that is clocked
+# over half a buffer delay before the latest one at the slow corner.
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20.0
+set delay_passes 0
+proc balance_branches {} {
+  global branches delay_buffer delay_step delay_passes
+  set added 0
+  set delayed {}
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    sta::worst_slack_cmd max
+    set means {}
+    dict for {name branch} $branches {
+      lassign $branch clock root sinks
+      dict set means $name [mean_arrival $sinks $clock ss]
+    }
+    if {$pass == 1} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    } elseif {$delay_passes == 1} {
+      set gain 0.0
+      foreach name $delayed { set gain [expr {$gain + [dict get $means $name] - [dict get $previous $name]}] }
+      set delay_step [expr {$gain / [llength $delayed]}]
+    }
+    incr delay_passes
+    set delayed {}
+    dict for {name branch} $branches {
+      lassign $branch clock root sinks
+      if {$target - [dict get $means $name] <= $delay_step / 2} continue
+      lappend delayed $name
+      set buffer [buffer_loads [list $root] $delay_buffer [regsub -all {\W+} $name _]_delay_$delay_passes \
+        [location_of [$root getInst]]]
+      dict set branches $name [list $clock [input_iterm $buffer] $sinks]
+    }
+    incr added [llength $delayed]
+    set previous $means
+    puts [format "Balance: target %.1f ps, branches %.1f to %.1f ps, %d delayed by one more buffer" \
+      $target [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      [llength $delayed]]
+    if {![llength $delayed]} break
+    estimate_parasitics -placement
+  }
+  if {[llength $delayed]} { error "clock branches still unbalanced after 20 passes" }
+  puts [format "Balance: %d delay buffers added (%s, %.1f ps each at ss)" $added $delay_buffer $delay_step]
+}
+# Balance before and after legalizing
+dict for {name branch} $branches {
+  lassign $branch clock root
+  dict set branches $name [list $clock $root [tree_sinks $root]]
+}
+detailed_placement
+estimate_parasitics -placement
+balance_branches
+detailed_placement
+estimate_parasitics -placement
+balance_branches
+
+# Mark the tree nets as clock nets, which global routing keeps on M5 and M6 above the leaves
+set clock_nets 0
+foreach clock_port {clk ring_clk} {
+  set pending [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    $net setSigType CLOCK
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+}
+puts "Clock nets: $clock_nets"
+
+# Reread the constraints, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints flow
+set_propagated_clock [all_clocks]
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree $out/reports/5_cts_clock.rpt
+
+# Repair setup and hold
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Check supplies and constraints
+check_supplies
+check_constraints flow
+
+# Report and save
+estimate_parasitics -placement
+report_clock_tree $out/reports/5_cts_clock.rpt
+report_corner_slack 5_cts
+report_stage_timing 5_cts
+write_db $out/5_cts.odb

@@ -1,0 +1,111 @@
+# Global route
+
+source flow/scripts/load.tcl
+source flow/scripts/geometry.tcl
+source flow/scripts/reports.tcl
+open_checkpoint $out/5_cts.odb
+set ::clock_tree_built 1
+read_constraints flow
+set_propagated_clock [all_clocks]
+set_parasitics
+apply_padding
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Report slack at each corner
+proc report_corner_slack {stage} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Route and return the total overflow
+proc route_overflow {args} {
+  utl::teeStringBegin
+  global_route -verbose {*}$args
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "global_route $args printed no congestion total"
+  }
+  return $overflow
+}
+
+# Block the reserved M6 tracks. The floorplan only took them out of the track grid, which
+# leaves wrong-way segments and via pads free to land on them.
+set layer [$tech findLayer M6]
+set pitch [um_to_dbu [dict get $track_pitch M6]]
+set offset [um_to_dbu [dict get $track_offset M6]]
+set half_width [expr {[$layer getWidth] / 2}]
+set clearance [expr {$half_width + [$layer getSpacing]}]
+lassign [block_tracks $block $tech M6 $pitch $offset] kept reserved
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend straps [list [$box yMin] [$box yMax]] }
+    }
+  }
+}
+set die [$block getDieArea]
+set blocked 0
+foreach y [dict keys $reserved] {
+  set covered 0
+  foreach strap $straps {
+    lassign $strap low high
+    if {$y + $clearance > $low && $y - $clearance < $high} { set covered 1; break }
+  }
+  if {$covered} continue
+  odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}]
+  incr blocked
+}
+puts "Reserved M6 tracks: [dict size $reserved], $blocked blocked, the rest under supply straps"
+
+# Set the layers, M5 and M6 for clock nets above the leaves
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# Route, stopping on overflow with the congestion map written
+set overflow [route_overflow -allow_congestion -congestion_report_file $out/reports/6_groute_congestion.rpt]
+puts "Global route: overflow $overflow"
+if {$overflow > 0} {
+  write_db $out/6_groute_congested.odb
+  error "global route overflows by $overflow, map in $out/reports/6_groute_congestion.rpt"
+}
+
+# Time the routed estimate
+estimate_parasitics -global_routing
+report_corner_slack 6_groute_before_repair
+
+# Repair and reroute the changed nets
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+global_connect
+
+# Route again, since only a full route reports the overflow
+set overflow [route_overflow -allow_congestion -congestion_report_file $out/reports/6_groute_congestion.rpt]
+puts "Global route after repair: overflow $overflow"
+
+# Report
+estimate_parasitics -global_routing
+report_corner_slack 6_groute
+report_stage_timing 6_groute
+
+# Stop unless overflow is zero and setup nearly met
+set setup_limit -10.0
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$overflow > 0 || $setup_wns < $setup_limit} {
+  write_db $out/6_groute_failed.odb
+  error [format "global route: overflow %d, setup WNS %.1f ps (%.1f ps allowed)" $overflow $setup_wns $setup_limit]
+}
+write_db $out/6_groute.odb

@@ -1,0 +1,5 @@
+# Netlist of a changed database
+
+read_db $::env(CHECKPOINT)
+source $::env(CASE)
+write_verilog $::env(NETLIST)
