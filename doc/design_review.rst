@@ -109,7 +109,8 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - medium
      - SRAM clock pins are sinks of the register tree from the start, each
        behind its own buffer.
-     - partition clock tree run (open until the clock tree stage)
+     - partition clock tree, run pipe-route-1 (SRAM pins within 9 ps of the
+       register mean, clock-pin slew at most 47 ps); the top's tree is open
    * - S1
      - Refresh runs before software configures the policers. It reads each
        unwritten bucket as full from an undefined burst, writes that count

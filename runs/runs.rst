@@ -14,4 +14,9 @@ pipe-place-1      lir_pipe    placement     +35.2     0       -15.2     not run 
 top-place-1       lir_top     placement     +129.7    0       -1.6      not run    --    568.9 x 284.4 um, 22,415 own cells
 pipe-place-2      lir_pipe    placement     +32.2     0       -15.4     not run    --    131.1 x 105.0 um, 21,081 cells
 top-place-2       lir_top     placement     +147.3    0       -0.9      not run    --    568.9 x 284.4 um, 22,368 own cells
+pipe-route-1      lir_pipe    global route  -0.6      -0.6    -22.1 ff  0          --    131.1 x 105.0 um, 21,087 placed cells
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
+
+Run pipe-route-1 is the first build with stitched scan chains and the denser
+partition grid. Its placement gave +32.5 ps and -14.5 ps of hold with ideal
+clocks, its clock tree +3.5 ps of setup at SS and +7.7 ps of hold at FF.

@@ -17,9 +17,12 @@ The picture is the placed top of run top-place-2 (`runs/`), drawn by
 ## Status
 
 The design is **not signed off**. This commit holds the specification, the
-reference model, the full RTL, both testbenches, the constraints and the flow
-through placement at both levels. Clock trees, routing, GDS and the sign-off
-runs at both levels are open. What each target measures today:
+reference model, the full RTL, both testbenches, the constraints, the flow
+through placement at both levels with stitched scan chains, and the
+partition's clock tree, routing, fill and GDS stages. The partition has been
+taken through its clock tree and global routing (run pipe-route-1). Its
+detailed routing, the top's clock tree and routing, and the sign-off runs at
+both levels are open. What each target measures today:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,13 +36,14 @@ runs at both levels are open. What each target measures today:
 | cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-place-2 |
 | cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-place-2 |
 | core clock 833 MHz, setup at SS | slack 0 or better at sign-off | +32.2 ps partition, +147.3 ps top, placed with ideal clocks | pipe-place-2, top-place-2 |
-| hold at SS and FF | slack 0 or better | open until the clock tree | |
+| hold at SS and FF | slack 0 or better | partition after its clock tree +18.0 ps SS, +7.7 ps FF; after global route -22.1 ps at FF on scan-in pins | pipe-route-1 |
 | SLVT share | at most 25% of cells | partition 4.4%, top 0.7%, placed | pipe-place-2, top-place-2 |
 | partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | pipe-place-2 |
 | plain channels | at most 12 um | 10.6 um | top-place-2 |
 | reserved M6 tracks, partition against top | aligned in R0 and MX | 13,128 of 13,128 aligned | top-place-2 |
-| skew through the hierarchy | 100 ps per domain | open until the clock tree | |
-| static IR drop | 1% partition, 2% top | open; a hand estimate of the partition grid read 6.6% | pipe-place-1 record |
+| skew through the hierarchy | 100 ps per domain | partition alone: clk 38.2 ps, ring_clk 24.5 ps at SS; SRAM clock pins within 9 ps of the register mean; top open | pipe-route-1 |
+| static IR drop | 1% partition, 2% top | partition 0.617% VDD, 0.534% VSS at 0.1 toggles a cycle, placed; top open | pipe-route-1 |
+| scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation passes on all 6 chains | pipe-route-1 |
 | sign-off | SIGNOFF PASS at both levels | not run beyond `lock`, `design`, `bench`, `mutants`, `coverage` and `--early` | |
 
 ## Using the repository
@@ -66,6 +70,10 @@ Other targets:
 |---|---|
 | `make lir_pipe-place`, `make lir_top-place` | a level through placement, with timing reports per mode |
 | `make lir_pipe-views` | the partition's abstract and one timing model per corner |
+| `make lir_pipe-gds` | the partition's clock tree, routing, fill, final checks and GDS |
+| `make lir_pipe-ir`, `make lir_top-ir` | the static IR drop of each level against its share |
+| `make scan-shift` | the scan shift simulation of every chain of both placed levels |
+| `make signoff` | the partition through GDS and its sign-off run, and the project's own checks |
 | `make vectors` | the reference model's scenarios in `tests/cases` |
 | `make pictures` | the layout pictures in `runs/` |
 
@@ -88,9 +96,9 @@ the content of their committed inputs changes, not their dates.
 
 ## Open items
 
-- Clock trees, routing, GDS and the whole sign-off run at both levels.
+- The partition's detailed routing, GDS and whole sign-off run; hold at FF on scan-in pins after global routing.
+- The top's clock tree, routing, GDS and sign-off; its grid against the 2% share.
 - The partition's timing views come from before the clock tree.
-- The partition grid's IR drop, estimated far above its 1% share.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 - The worst partition paths start at `desc_valid` and `time_tick`, with 700 ps outside; they have about 32 ps left before the clock tree.
 - Gate-level simulation, equivalence and the crossing check have not been run.
