@@ -9,12 +9,37 @@ LEVELS := lir_pipe lir_top
 
 include flow.mk
 include flow/backend.mk
+include checks.mk
 
-all: lir_pipe-gds lir_pipe-views lir_top-place
+all: lir_top-gds
 
-# Every level as far as the flow goes, the sign-off runs and the project's own checks;
-# the top is not routed yet, so its sign-off run is left out
-signoff: lir_pipe-signoff lir_pipe-ir lir_top-ir scan-shift x-check
+# Both levels to GDS, then each level's sign-off run and the project's own checks, each with
+# its failing case, as named checks with one log each. It runs outside CI.
+SIGNOFF_CHECKS := pipe_signoff=lir_pipe-signoff \
+                  top_signoff=lir_top-signoff \
+                  pipe_ir=lir_pipe-ir \
+                  top_ir=lir_top-ir \
+                  scan_shift=scan-shift \
+                  scan_shift_bad=scan-shift-bad \
+                  x_check=x-check \
+                  pipe_final_bad=lir_pipe-final-bad \
+                  flat_timing=check-flat-timing \
+                  flat_timing_bad=check-flat-timing-bad \
+                  skew=check-skew \
+                  skew_bad=check-skew-bad \
+                  pipe_utilization=check-utilization-lir_pipe \
+                  pipe_utilization_bad=check-utilization-bad-lir_pipe \
+                  top_channels=check-utilization-lir_top \
+                  top_channels_bad=check-utilization-bad-lir_top \
+                  pipe_slvt=check-slvt-lir_pipe \
+                  top_slvt=check-slvt-lir_top \
+                  slvt_bad=check-slvt-bad-lir_pipe \
+                  pipe_layout_rules=check-layout-rules-lir_pipe \
+                  top_layout_rules=check-layout-rules-lir_top \
+                  layout_rules_bad=check-layout-rules-bad-lir_pipe
+
+signoff: lir_top-gds
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Reference model and its vectors
 vectors:
@@ -50,7 +75,7 @@ CHECKS := model=model-check \
           stage_checks_bad=lir_pipe-checks-bad \
           scan_shift_bad=scan-shift-bad \
           early_pipe=early-lir_pipe \
-          early_top=early-lir_top
+          early_top="early-lir_top PIPE_VIEW_STAGE=4_place"
 
 test:
 	scripts/run_checks.sh $(CHECKS)
@@ -61,10 +86,10 @@ picture = @mkdir -p build/pictures; \
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(CURDIR)/build/pictures/$(notdir $(basename $(1))).def -rd out_file=$(2) \
 	  -rd extra_lefs="$(CURDIR)/build/lir_pipe/views/lir_pipe.lef" $(3) -r scripts/layout_picture.py
 
-pictures: build/lir_pipe/4_place.odb build/lir_top/4_place.odb
-	$(call picture,build/lir_pipe/4_place.odb,runs/lir_pipe_place.png)
-	$(call picture,build/lir_top/4_place.odb,runs/lir_top_place.png,-rd hide="M1 M2 V1 M7 M8 M9 V7 V8")
-	$(call picture,build/lir_top/4_place.odb,runs/lir_top_small.png,-rd hide="M1 M2 V1 M7 M8 M9 V7 V8" -rd size="480x260")
+pictures: build/lir_pipe/final/lir_pipe.odb build/lir_top/final/lir_top.odb
+	$(call picture,build/lir_pipe/final/lir_pipe.odb,runs/lir_pipe_final.png)
+	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_final.png,-rd hide="M1 M2 V1 M8 M9 V7 V8")
+	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_small.png,-rd hide="M1 M2 V1 M8 M9 V7 V8" -rd size="480x260")
 
 clean:
 	rm -rf build/lir_pipe build/lir_top build/signoff build/checks

@@ -79,15 +79,18 @@ $(PIPE_OUT)/reports/4_place_%_timing.rpt: $(PIPE_OUT)/4_place.odb $(call stamp,$
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),report_mode,4_place_$*,CHECKPOINT=$< MODE=$*)
 
 # Views for the top: an abstract, and a timing model at each corner, written in a session of
-# that corner alone
+# that corner alone, from the routed partition. PIPE_VIEW_STAGE=4_place takes them from the
+# placed one instead, as CI does for the top's early check.
+PIPE_VIEW_STAGE ?= final
 PIPE_VIEWS := $(PIPE_OUT)/views/lir_pipe.lef $(foreach corner,SS TT FF,$(PIPE_OUT)/views/lir_pipe_$(corner).lib)
+pipe_view_source := $(if $(filter final,$(PIPE_VIEW_STAGE)),$(PIPE_OUT)/final/lir_pipe.odb,$(PIPE_OUT)/$(PIPE_VIEW_STAGE).odb)
 flow_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-$(PIPE_OUT)/views/lir_pipe.lef: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lef,flow/scripts/views.tcl)
-	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_lef,VIEW=lef)
+$(PIPE_OUT)/views/lir_pipe.lef: $(pipe_view_source) $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lef,flow/scripts/views.tcl)
+	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_lef,VIEW=lef VIEW_STAGE=$(PIPE_VIEW_STAGE))
 
-$(PIPE_OUT)/views/lir_pipe_%.lib: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lib,flow/scripts/views.tcl)
-	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_$*,VIEW=$* CORNERS=$(call flow_lower,$*))
+$(PIPE_OUT)/views/lir_pipe_%.lib: $(pipe_view_source) $(call stamp,$(PIPE_OUT)/stamps/views_lir_pipe_lib,flow/scripts/views.tcl)
+	$(call flow_stage,lir_pipe,$(PIPE_OUT),views,5_views_$*,VIEW=$* VIEW_STAGE=$(PIPE_VIEW_STAGE) CORNERS=$(call flow_lower,$*))
 
 .PHONY: lir_pipe-synth lir_pipe-floorplan lir_pipe-pdn lir_pipe-global-place lir_pipe-place \
         lir_pipe-check lir_pipe-views lir_pipe-check-bad lir_pipe-checks-bad lir_pipe-clean
@@ -176,10 +179,10 @@ lir_top-check-bad: $(TOP_OUT)/4_place.odb
 lir_top-clean:
 	rm -rf $(TOP_OUT)
 
-# Scan shift: flush every chain of each level's placed netlist, the top with each partition's
-# own netlist in place of its block
+# Scan shift: flush every chain of each level's routed netlist, the top with each partition's
+# own netlist in place of its block; the failing case runs on the placed partition
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(PIPE_OUT)/4_place.odb $(TOP_OUT)/4_place.odb
+scan-shift: $(PIPE_OUT)/final/lir_pipe.odb $(TOP_OUT)/final/lir_top.odb
 	PIPE_OUT=$(PIPE_OUT) TOP_OUT=$(TOP_OUT) tests/scan_shift.sh lir_pipe
 	PIPE_OUT=$(PIPE_OUT) TOP_OUT=$(TOP_OUT) tests/scan_shift.sh lir_top
 
@@ -187,7 +190,7 @@ scan-shift: $(PIPE_OUT)/4_place.odb $(TOP_OUT)/4_place.odb
 scan-shift-bad: $(PIPE_OUT)/4_place.odb
 	@echo "== lir_pipe: scan shift with tests/cases/scan_broken_chain.tcl, expected to fail"
 	@mkdir -p $(PIPE_OUT)/logs
-	@if PIPE_OUT=$(PIPE_OUT) tests/scan_shift.sh lir_pipe tests/cases/scan_broken_chain.tcl \
+	@if PIPE_OUT=$(PIPE_OUT) STAGE=4_place tests/scan_shift.sh lir_pipe tests/cases/scan_broken_chain.tcl \
 	    > $(PIPE_OUT)/logs/scan_shift_bad.log 2>&1; then \
 	  echo "== lir_pipe: the broken chain passed the shift"; exit 1; \
 	fi

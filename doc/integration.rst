@@ -14,16 +14,23 @@ Hand-off views
 ============================================= =========================================
 view                                          file
 ============================================= =========================================
-top netlist                                   ``build/lir_top/4_place.v`` (placed);
-                                              the routed netlist once routing lands
+top netlist, routed                           ``build/lir_top/final/lir_top.v``
+top layout and parasitics                     ``build/lir_top/final/lir_top.{gds,def,spef}``
+partition netlist, layout and parasitics      ``build/lir_pipe/final/lir_pipe.{v,gds,def,spef}``
 partition abstract                            ``build/lir_pipe/views/lir_pipe.lef``
 partition timing models, one per corner       ``build/lir_pipe/views/lir_pipe_{SS,TT,FF}.lib``
 constraints                                   ``constraints/lir_top.sdc``,
-                                              ``constraints/lir_pipe.sdc``
-rule scripts                                  ``flow/scripts/check_floorplan.tcl``
-                                              and the rule settings in ``flow/``
-GDS, SPEF                                     after routing (``build/*/final``)
+                                              ``constraints/lir_pipe.sdc``, and
+                                              ``constraints/lir_top_flat.sdc`` for flat
+                                              timing with the partition netlists
+rule scripts                                  ``flow/scripts/check_floorplan.tcl``,
+                                              ``scripts/checks/`` and the rule settings
+                                              in ``flow/``
 ============================================= =========================================
+
+The top's GDS holds the partition's GDS in place of its abstract. The kit ships
+no layout for its SRAM macros, so they stay empty cells in both GDS files, and
+you must merge their layouts when the memory compiler's views are available.
 
 Each timing model is written in an OpenROAD session with its corner alone, from
 the partition's constraints without a driving cell, so that the fast model
@@ -33,8 +40,10 @@ Boundary
 --------
 
 Descriptors enter on the west edge and results leave on the east edge, both in
-pipe order from north to south. Ring, clock, reset and test pins are on the
-north edge near its middle. Both resets are asynchronous at the pins and
+pipe order from north to south and within the middle 20% of the edge, where
+the spine lies. Ring, clock, reset, test and scan pins are on the north edge
+above the middle channel. Nothing of the block routes across a partition, so
+keep these pins' chip routing away from the partitions' M1 to M6. Both resets are asynchronous at the pins and
 synchronized inside. ``test_mode`` bypasses the reset synchronizers and must be
 0 in functional operation. ``scan_en`` is the scan shift enable and the test
 enable of every clock gate.

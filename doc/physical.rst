@@ -47,8 +47,16 @@ to 3 in the north row (R0) and 4 to 7 in the south row (MX), west to east, so
 that every partition's pin edge faces the horizontal spine between the rows.
 The spine carries the 768 descriptor and 512 result bits, the ring and the
 clock trunks, and holds the top's own logic. Descriptor pins are on the west
-edge and result pins on the east edge, both in pipe order from north to
-south. Ring, clock, reset and test pins are on the north edge near its middle.
+edge and result pins on the east edge, both in pipe order from north to south
+and both within the spine's height (40% to 60% of the edge). Ring, clock,
+reset, test and scan pins are on the north edge over the middle channel (45%
+to 55% of the edge).
+
+Nothing routes across a partition below M7, because its abstract blocks M1 to
+M6, and the strips between the outer partitions and the die edge are only
+6 um wide. With the port pins spread along 80% of the east and west edges, the
+global route of the top overflowed by about 42,000 gcell edges, all of them
+over partitions, so the pins were moved into the spine's height.
 
 Timing budgets
 --------------
@@ -83,6 +91,53 @@ on M5 and M6 inside partitions and on M6 and M7 at the top.
 Each SRAM clock pin loads about 25 fF, about as much as 56 flop clock pins.
 SRAM clock pins are sinks of the register tree from the start, each behind
 its own buffer, and are balanced with the registers.
+
+Both levels build their trees with the same script. Free-running registers are
+grouped about 150 to a root buffer, and each group, clock gate, SRAM buffer and
+partition clock pin is a branch. After the tree builder has run, delay buffers
+(BUFx2, about 18 ps each at SS) go ahead of every branch that arrives early,
+until each clock's branches are within half a buffer of the latest one. At the
+top, a partition's branch counts the partition's own insertion, the middle of
+the minimum and maximum clock tree paths in its slow timing model (238.7 ps for
+``clk`` and 142.9 ps for ``ring_clk``), so that the top's registers line up
+with the partitions' registers and not with their clock pins. The top also
+moves each leaf buffer to the middle of its registers when the builder left it
+more than 8 um away, and gives registers still over 55 ps of clock slew at SS a
+leaf buffer of their own.
+
+Back end
+--------
+
+Both levels run the same stages after placement, each saved as a database:
+
+========== ==================================================================
+stage      what it does
+========== ==================================================================
+5_cts      clock tree, branch balancing, setup and hold repair (10 ps margin)
+6_groute   reserved M6 and M7 tracks blocked, global route with no overflow
+           allowed, repair, and a stop unless setup is within 10 ps
+7_droute   detailed route, which must end with no violation
+7_eco      partition only: routed ECO from extracted parasitics at SS, TT and
+           FF, with leaf clock buffers moved next to their registers, slew
+           repair, hold repair to 12 ps, a buffer for each SRAM input within
+           20 ps of a hold miss, then a new detailed route
+8_final    fill, row, reserved-track, supply and antenna checks, DEF,
+           netlist, SPEF and timing at SS and FF
+9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
+           in place of its abstract at the top
+========== ==================================================================
+
+The top has no ECO stage yet, and its final stage reads the detailed route.
+The ECO routes every net again in detail. Kept wires made the detailed router
+pile up several hundred thousand markers in its first pass, while a full route
+from the ECO's global guides takes about 50 minutes on 10 threads for the
+partition. The ECO writes its database before extraction, because extraction
+drops the router's patches, and a database written after it breaks the minimum
+area rule in thousands of places.
+
+The partition's views are written from its final database and SPEF: the
+abstract, and one timing model per corner, each in an OpenROAD session with
+that corner alone.
 
 Power
 -----

@@ -1,12 +1,15 @@
-# lir_pipe back end: clock tree, routing, fill and GDS
+# Back end of both levels: clock tree, routing, ECO, fill and GDS
 
 BACKEND_THREADS := 6
+ECO_THREADS := 10
 PIPE_FINAL := $(PIPE_OUT)/final
-PIPE_CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
-PIPE_STAGES := $(PIPE_OUT)/5_cts.odb $(PIPE_OUT)/6_groute.odb $(PIPE_OUT)/7_droute.odb $(PIPE_FINAL)/lir_pipe.odb
+CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+PIPE_STAGES := $(PIPE_OUT)/5_cts.odb $(PIPE_OUT)/6_groute.odb $(PIPE_OUT)/7_droute.odb $(PIPE_OUT)/7_eco.odb \
+  $(PIPE_FINAL)/lir_pipe.odb
 
 # The machine is shared: these stages run on a fixed number of threads
 $(PIPE_STAGES): FLOW_THREADS := $(BACKEND_THREADS)
+$(PIPE_OUT)/7_eco.odb: FLOW_THREADS := $(ECO_THREADS)
 
 $(PIPE_OUT)/5_cts.odb: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),cts,5_cts)
@@ -17,8 +20,12 @@ $(PIPE_OUT)/6_groute.odb: $(PIPE_OUT)/5_cts.odb $(call stamp,$(PIPE_OUT)/stamps/
 $(PIPE_OUT)/7_droute.odb: $(PIPE_OUT)/6_groute.odb $(call stamp,$(PIPE_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),route_detail,7_droute)
 
+# Routed ECO: leaf clock buffers and hold margin, timed at all three corners
+$(PIPE_OUT)/7_eco.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/7_eco,flow/scripts/eco.tcl)
+	$(call flow_stage,lir_pipe,$(PIPE_OUT),eco,7_eco,CORNERS="ss tt ff")
+
 # Fill and final checks; the DEF, netlist and KLayout technology file come with the database
-$(PIPE_FINAL)/lir_pipe.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/8_final,flow/scripts/finish.tcl)
+$(PIPE_FINAL)/lir_pipe.odb: $(PIPE_OUT)/7_eco.odb $(call stamp,$(PIPE_OUT)/stamps/8_final,flow/scripts/finish.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),finish,8_final)
 
 $(PIPE_FINAL)/lir_pipe.def $(PIPE_FINAL)/lir_pipe.v $(PIPE_FINAL)/lir_pipe.lyt: $(PIPE_FINAL)/lir_pipe.odb
@@ -29,7 +36,7 @@ $(PIPE_FINAL)/lir_pipe.gds: $(PIPE_FINAL)/lir_pipe.def $(PIPE_FINAL)/lir_pipe.ly
 	@echo "== lir_pipe: 9_gds"
 	@start=$$(date +%s); \
 	if cd $(PIPE_FINAL) && $(FLOW_PYTHON) $(CURDIR)/flow/scripts/gds.py --def lir_pipe.def --lyt lir_pipe.lyt \
-	    --design lir_pipe --gds $(PIPE_CELL_GDS) --black-boxes 'fake(ram|regfile)_.*' --out lir_pipe.gds \
+	    --design lir_pipe --gds $(CELL_GDS) --black-boxes 'fake(ram|regfile)_.*' --out lir_pipe.gds \
 	    > $(CURDIR)/$(PIPE_OUT)/logs/9_gds.log 2>&1; then \
 	  grep -v '^Merging' $(CURDIR)/$(PIPE_OUT)/logs/9_gds.log; \
 	  echo "== lir_pipe: 9_gds done in $$(( $$(date +%s) - start )) s"; \
@@ -37,10 +44,11 @@ $(PIPE_FINAL)/lir_pipe.gds: $(PIPE_FINAL)/lir_pipe.def $(PIPE_FINAL)/lir_pipe.ly
 	  tail -n 30 $(CURDIR)/$(PIPE_OUT)/logs/9_gds.log; echo "== lir_pipe: 9_gds FAILED, log $(PIPE_OUT)/logs/9_gds.log"; exit 1; \
 	fi
 
-.PHONY: lir_pipe-cts lir_pipe-groute lir_pipe-droute lir_pipe-final lir_pipe-gds lir_pipe-signoff lir_pipe-final-bad
+.PHONY: lir_pipe-cts lir_pipe-groute lir_pipe-droute lir_pipe-eco lir_pipe-final lir_pipe-gds lir_pipe-signoff lir_pipe-final-bad
 lir_pipe-cts: $(PIPE_OUT)/5_cts.odb
 lir_pipe-groute: $(PIPE_OUT)/6_groute.odb
 lir_pipe-droute: $(PIPE_OUT)/7_droute.odb
+lir_pipe-eco: $(PIPE_OUT)/7_eco.odb
 lir_pipe-final: $(PIPE_FINAL)/lir_pipe.odb
 lir_pipe-gds: $(PIPE_FINAL)/lir_pipe.gds
 
@@ -70,7 +78,7 @@ $$encoder end
 endef
 
 lir_pipe-final-bad: export FINAL_BROKEN_CASE := $(FINAL_BROKEN_CASE)
-lir_pipe-final-bad: $(PIPE_OUT)/7_droute.odb
+lir_pipe-final-bad: $(PIPE_OUT)/7_eco.odb
 	@echo "== lir_pipe: final checks on a broken partition, expected to fail"
 	@mkdir -p $(PIPE_OUT)/final_bad $(PIPE_OUT)/logs
 	@printf '%s\n' "$$FINAL_BROKEN_CASE" > $(PIPE_OUT)/final_bad/broken.tcl
@@ -85,3 +93,51 @@ lir_pipe-final-bad: $(PIPE_OUT)/7_droute.odb
 	    { echo "== lir_pipe: missing failure '$$expected'"; exit 1; }; \
 	done
 	@echo "== lir_pipe: final checks failed as expected"
+
+# lir_top, with the routed partition's views and GDS
+
+TOP_THREADS := 12
+TOP_FINAL := $(TOP_OUT)/final
+TOP_STAGES := $(TOP_OUT)/5_cts.odb $(TOP_OUT)/6_groute.odb $(TOP_OUT)/7_droute.odb $(TOP_FINAL)/lir_top.odb
+$(TOP_STAGES): FLOW_THREADS := $(TOP_THREADS)
+
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),cts,5_cts)
+
+$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_groute,flow/scripts/route_global.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),route_global,6_groute)
+
+$(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),route_detail,7_droute)
+
+# The top has no routed ECO stage yet: fill and final checks follow the detailed route
+$(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_droute.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),finish,8_final,CHECKPOINT=$(TOP_OUT)/7_droute.odb)
+
+$(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.v $(TOP_FINAL)/lir_top.lyt: $(TOP_FINAL)/lir_top.odb
+
+# Stream with the partition's GDS in place of its abstract
+$(TOP_FINAL)/lir_top.gds: $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.lyt $(PIPE_FINAL)/lir_pipe.gds \
+    $(call stamp,$(TOP_OUT)/stamps/9_gds,flow/scripts/gds.py)
+	@echo "== lir_top: 9_gds"
+	@start=$$(date +%s); \
+	if cd $(TOP_FINAL) && $(FLOW_PYTHON) $(CURDIR)/flow/scripts/gds.py --def lir_top.def --lyt lir_top.lyt \
+	    --design lir_top --gds $(CELL_GDS) --block lir_pipe=$(CURDIR)/$(PIPE_FINAL)/lir_pipe.gds \
+	    --black-boxes 'fake(ram|regfile)_.*' --top-layer M7 --out lir_top.gds \
+	    > $(CURDIR)/$(TOP_OUT)/logs/9_gds.log 2>&1; then \
+	  grep -v '^Merging' $(CURDIR)/$(TOP_OUT)/logs/9_gds.log; \
+	  echo "== lir_top: 9_gds done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(CURDIR)/$(TOP_OUT)/logs/9_gds.log; echo "== lir_top: 9_gds FAILED, log $(TOP_OUT)/logs/9_gds.log"; exit 1; \
+	fi
+
+.PHONY: lir_top-cts lir_top-groute lir_top-droute lir_top-final lir_top-gds lir_top-signoff
+lir_top-cts: $(TOP_OUT)/5_cts.odb
+lir_top-groute: $(TOP_OUT)/6_groute.odb
+lir_top-droute: $(TOP_OUT)/7_droute.odb
+lir_top-final: $(TOP_FINAL)/lir_top.odb
+lir_top-gds: $(TOP_FINAL)/lir_top.gds
+
+# The whole sign-off run on the routed top
+lir_top-signoff: $(TOP_FINAL)/lir_top.gds $(PIPE_VIEWS)
+	signoff run signoff/lir_top.toml -D out=$(TOP_OUT) -D pipe=$(PIPE_OUT) --out build/signoff/lir_top

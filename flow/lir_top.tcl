@@ -26,11 +26,14 @@ set partition_pin_keepout 2.0
 set origin_step_x 1.728
 set origin_step_y 0.256
 
-# Pins: descriptors west and results east in pipe order north to south, the rest north
+# Pins: descriptors west and results east in pipe order north to south, both within the
+# spine's height, and the rest north above the middle channel. Global routing takes nothing
+# across a partition, and the edge strips beside them are only 6 um wide, so it overflowed
+# with the pins along the whole edge.
 set pin_rules {
-  {desc_*}  left   {0.1 0.9}   {M4 M6}
-  {res_*}   right  {0.1 0.9}   {M4 M6}
-  {*}       top    {0.35 0.65} {M5 M7}
+  {desc_*}  left   {0.40 0.60}     {M4 M6}
+  {res_*}   right  {0.40 0.60}     {M4 M6}
+  {*}       top    {0.4925 0.5094} {M5 M7}
 }
 
 # Routing
@@ -56,6 +59,12 @@ set scan_chain_limit 1000
 
 # The top's own share of a core-clock path to or from a partition pin (ps)
 set partition_budget 600
+
+# Clock tree: leaf buffers farther than this from the middle of their registers are moved
+# there (um), and registers whose clock slew at the slow corner still exceeds the second
+# figure get a leaf buffer of their own (ps)
+set cts_leaf_reach 8.0
+set cts_leaf_slew 55.0
 
 # Placement
 set place_density 0.65

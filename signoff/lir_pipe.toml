@@ -69,3 +69,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are built by the flow after placement, and the test controls are held off in functional mode"
+
+# Netlist structure and clock crossings
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]",
+  "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[32]",
+  "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]",
+  "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]",
+  "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]"
+]
+reason = "descriptor bits 49 to 21 are the reserved field, which the parser carries for other blocks and the pipe never reads"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode reaches only the ring node, which has no test-mode logic and keeps the port so that the root and the pipes connect the same pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.request_reg"]
+reason = "the ring side's request enters clk through the two-flop synchronizer u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.u_crossing.busy_reg", "u_node.u_crossing.acknowledge_reg", "u_node.u_crossing.ready_reg"]
+reason = "the core side's busy, acknowledge and ready enter ring_clk through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.request_write_reg", "u_node.request_target_reg", "u_node.request_length_reg",
+        "u_node.request_address_reg", "u_node.request_data_reg"]
+to = ["u_node.u_crossing.op_write_reg", "u_node.u_crossing.op_target_reg", "u_node.u_crossing.op_length_reg",
+      "u_node.u_crossing.op_address_reg", "u_node.u_crossing.op_data_reg"]
+reason = "the ring side holds the operation fields while its request is high, and the core side copies them on accept, which needs the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.done_status_reg", "u_control.done_length_reg", "u_control.done_data_reg"]
+to = ["u_node.reply_status_reg", "u_node.reply_length_reg", "u_node.reply_data_reg"]
+reason = "the core side writes its response before it raises the acknowledge and holds it until busy falls, and the ring side loads it only once the synchronized acknowledge is high"

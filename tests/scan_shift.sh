@@ -9,7 +9,7 @@ level=${1:?level: lir_pipe or lir_top}
 case_file=${2:-}
 pipe_out=${PIPE_OUT:-build/lir_pipe}
 top_out=${TOP_OUT:-build/lir_top}
-stage=${STAGE:-4_place}
+stage=${STAGE:-final}
 fail() { echo "scan_shift: $*"; echo "scan_shift: FAIL"; exit 1; }
 
 case "$level" in
@@ -20,9 +20,11 @@ esac
 work=$out/scan_shift${case_file:+_case}
 mkdir -p "$work"
 
-# Find the netlists and chain lists
-netlists=("$out/$stage.v")
-[ "$level" = lir_top ] && netlists+=("$pipe_out/$stage.v")
+# Find the netlists and chain lists: the routed ones by default, or those of a stage
+stage_file() { if [ "$stage" = final ]; then echo "$1/final/$2.$3"; else echo "$1/$stage.$3"; fi; }
+netlists=("$(stage_file "$out" "$level" v)")
+[ "$level" = lir_top ] && netlists+=("$(stage_file "$pipe_out" lir_pipe v)")
+database=$(stage_file "$out" "$level" odb)
 for file in "${netlists[@]}" "$out/reports/scan_chains.txt"; do
   [ -s "$file" ] || fail "missing $file"
 done
@@ -31,9 +33,9 @@ done
 # Apply the case to a copy of the level's netlist
 if [ -n "$case_file" ]; then
   [ -s "$case_file" ] || fail "missing $case_file"
-  [ -s "$out/$stage.odb" ] || fail "missing $out/$stage.odb"
-  echo "scan_shift: applying $case_file to $out/$stage.odb"
-  if ! CHECKPOINT="$out/$stage.odb" CASE="$case_file" NETLIST="$work/case.v" \
+  [ -s "$database" ] || fail "missing $database"
+  echo "scan_shift: applying $case_file to $database"
+  if ! CHECKPOINT="$database" CASE="$case_file" NETLIST="$work/case.v" \
       openroad -no_init -exit tests/scan_shift_case.tcl > "$work/case.log" 2>&1; then
     tail -5 "$work/case.log"
     fail "case script failed"
@@ -81,7 +83,8 @@ echo "scan_shift: $level, $(grep -o 'CHAINS = [0-9]*' "$work/chains.svh"), netli
 # Copy the kit's RVT models and physical-only stubs once for each flavor in use. Each flop's
 # output gets 50 ps, so that flops behind a clock gate, whose edge comes a step later in a
 # model without delays, still sample the previous stage's old value. The project's own clock
-# gate model replaces the kit's.
+# gate model replaces the kit's. The primitives' include guards are renamed with them, or the
+# second flavor's primitives are skipped.
 models=$work/models
 mkdir -p "$models"
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -89,7 +92,7 @@ for flavor in L SL; do
   prefix=$([ "$flavor" = L ] && echo altos || echo altos_sl)
   for file in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v "$kit"/empty.v; do
     [ -s "$file" ] || fail "missing kit model $file"
-    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" -e "s/\baltos_/${prefix}_/g" \
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" -e "s/\baltos_/${prefix}_/g" -e "s/_udp_def_altos_/_udp_def_${prefix}_/g" \
         -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' "$file"
   done | python3 -c '
 import re, sys

@@ -161,7 +161,8 @@ proc report_corner_slack {stage} {
 # outside the pin strip, and the balancing below treats the buffer as a branch.
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set branches {}
-dict for {role inst} [find_macro_roles $macro_roles] {
+set macro_insts [expr {[info exists macro_roles] ? [find_macro_roles $macro_roles] : {}}]
+dict for {role inst} $macro_insts {
   lassign [macro_box $inst] x0 y0 x1 y1
   set x [expr {[pins_face_east $inst] ? $x1 + $pin_edge_keepout + 0.5 : $x0 - $pin_edge_keepout - 0.5}]
   foreach iterm [$inst getITerms] {
@@ -174,6 +175,52 @@ dict for {role inst} [find_macro_roles $macro_roles] {
   }
 }
 puts "SRAM clock pins: [dict size $branches] behind their own $sram_clock_buffer"
+
+# Read a hardened block's clock insertion at the slow corner from its timing model, as the
+# middle of its minimum and maximum clock tree paths
+proc block_insertion {master pin} {
+  global hard_blocks
+  set handle [open [dict get $hard_blocks $master]/${master}_SS.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "$master: no time unit in its timing model" }
+  set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+  foreach chunk [lrange [split [string map {"pin(\"" \x01} $text] \x01] 1 end] {
+    if {[lindex [split $chunk \"] 0] ne $pin} continue
+    set values [regexp -all -inline \
+      {timing_type : (?:max|min)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $chunk]
+    if {[llength $values] != 4} { error "$master/$pin has no minimum and maximum clock tree path" }
+    return [expr {$scale * ([lindex $values 1] + [lindex $values 3]) / 2}]
+  }
+  error "$master has no pin $pin in its timing model"
+}
+
+# Buffer each clock pin of a hardened block just outside its edge. The balancing below counts
+# the block's own insertion into the branch, so that its registers line up with the top's.
+set block_clock_buffer BUFx12f_ASAP7_75t_L
+set block_pins 0
+set branch_offsets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $hard_blocks [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set x [dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? \
+      [dbu_to_um [$box yMin]] - $partition_halo - 1.0 : [dbu_to_um [$box yMax]] + $partition_halo + 1.0}]
+    set pin [[$iterm getMTerm] getName]
+    set buffer [buffer_loads [list $iterm] $block_clock_buffer [$inst getName]_$pin [list $x $y]]
+    dict set branches [$buffer getName] [list [[$iterm getMTerm] getName] [input_iterm $buffer]]
+    dict set branch_offsets [$buffer getName] [block_insertion [[$inst getMaster] getName] $pin]
+    incr block_pins
+  }
+}
+if {$block_pins} {
+  puts "Block clock pins: $block_pins behind their own $block_clock_buffer"
+  dict for {name offset} $branch_offsets { puts [format "  %s: block insertion %.1f ps at ss" $name $offset] }
+}
 
 # Split sinks into compact groups
 proc bisect_sinks {iterms size} {
@@ -188,6 +235,21 @@ proc bisect_sinks {iterms size} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [bisect_sinks [lrange $sorted $half end] $size]]
+}
+
+# Split sinks in halves until each group spans at most some distance (um)
+proc compact_groups {iterms span} {
+  set points {}
+  foreach iterm $iterms { lappend points [concat [location_of [$iterm getInst]] [list $iterm]] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || $width + $height <= $span} { return [list $iterms] }
+  set sorted [lmap point [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [compact_groups [lrange $sorted $half end] $span]]
 }
 
 # Find the middle of some sinks
@@ -219,7 +281,7 @@ foreach clock_port {clk ring_clk} {
       lappend free $iterm
     }
   }
-  if {![llength $gates]} continue
+  if {![llength $gates] && !$block_pins} continue
   set index 0
   foreach group [bisect_sinks $free $free_group_size] {
     set buffer [buffer_loads $group $free_root_buffer ${clock_port}_free_$index [center_of $group]]
@@ -238,6 +300,61 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
+
+# Move each tree buffer that drives only sinks to the middle of them, where the level's
+# settings ask for it. The builder leaves some at their branch point, far from their
+# registers, and those long leaf nets break the clock slew limit.
+if {[info exists cts_leaf_reach]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || [dict exists $branches [$inst getName]]} continue
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} {
+          lappend dummies $load
+        } elseif {[is_tree_cell $load] || [[$load getMaster] isBlock]} {
+          set leaf 0
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    lassign [center_of $sinks] x y
+    lassign [location_of $inst] buffer_x buffer_y
+    if {hypot($x - $buffer_x, $y - $buffer_y) < $cts_leaf_reach} continue
+    foreach cell [concat [list $inst] $dummies] { $cell setLocation [um_to_dbu $x] [um_to_dbu $y] }
+    incr moved
+  }
+  puts "Leaf buffers: $moved moved to the middle of their sinks"
+
+  # Give the registers that are still over the slew limit leaf buffers of their own, one for
+  # each group of them that spans at most 20 um; the sink clusters of the builder can span
+  # the die
+  estimate_parasitics -placement
+  set late {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $cts_leaf_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend late [[$iterm getNet] getName] $iterm
+  }
+  set leaf_span 20.0
+  set index 0
+  dict for {net iterms} $late {
+    foreach group [compact_groups $iterms $leaf_span] {
+      buffer_loads $group BUFx8_ASAP7_75t_L clock_leaf_split_$index [center_of $group]
+      incr index
+    }
+  }
+  puts "Leaf nets: [dict size $late] split into $index groups for [llength [concat {*}[dict values $late]]] registers over $cts_leaf_slew ps"
+}
 estimate_parasitics -placement
 
 # Balance the branches. Each pass adds a delay buffer ahead of every branch that is clocked
@@ -246,18 +363,24 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20.0
 set delay_passes 0
 proc balance_branches {} {
-  global branches delay_buffer delay_step delay_passes
+  global branches branch_offsets delay_buffer delay_step delay_passes
   set added 0
   set delayed {}
-  for {set pass 1} {$pass <= 20} {incr pass} {
+  for {set pass 1} {$pass <= 30} {incr pass} {
     sta::worst_slack_cmd max
     set means {}
     dict for {name branch} $branches {
       lassign $branch clock root sinks
-      dict set means $name [mean_arrival $sinks $clock ss]
+      set offset [expr {[dict exists $branch_offsets $name] ? [dict get $branch_offsets $name] : 0.0}]
+      dict set means $name [expr {[mean_arrival $sinks $clock ss] + $offset}]
     }
     if {$pass == 1} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set targets {}
+      dict for {name branch} $branches {
+        set clock [lindex $branch 0]
+        set mean [dict get $means $name]
+        if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
+      }
     } elseif {$delay_passes == 1} {
       set gain 0.0
       foreach name $delayed { set gain [expr {$gain + [dict get $means $name] - [dict get $previous $name]}] }
@@ -267,7 +390,7 @@ proc balance_branches {} {
     set delayed {}
     dict for {name branch} $branches {
       lassign $branch clock root sinks
-      if {$target - [dict get $means $name] <= $delay_step / 2} continue
+      if {[dict get $targets $clock] - [dict get $means $name] <= $delay_step / 2} continue
       lappend delayed $name
       set buffer [buffer_loads [list $root] $delay_buffer [regsub -all {\W+} $name _]_delay_$delay_passes \
         [location_of [$root getInst]]]
@@ -275,13 +398,14 @@ proc balance_branches {} {
     }
     incr added [llength $delayed]
     set previous $means
-    puts [format "Balance: target %.1f ps, branches %.1f to %.1f ps, %d delayed by one more buffer" \
-      $target [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    puts [format "Balance: targets %s ps, branches %.1f to %.1f ps, %d delayed by one more buffer" \
+      [join [lmap {clock time} $targets {format "%s %.1f" $clock $time}] ", "] \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
       [llength $delayed]]
     if {![llength $delayed]} break
     estimate_parasitics -placement
   }
-  if {[llength $delayed]} { error "clock branches still unbalanced after 20 passes" }
+  if {[llength $delayed]} { error "clock branches still unbalanced after 30 passes" }
   puts [format "Balance: %d delay buffers added (%s, %.1f ps each at ss)" $added $delay_buffer $delay_step]
 }
 # Balance before and after legalizing

@@ -3,7 +3,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
-open_checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "$out/7_droute.odb"}]
+open_checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "$out/7_eco.odb"}]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
@@ -44,6 +44,16 @@ proc fail {message} {
   incr failures
   puts "FAIL $message"
 }
+
+# Rename each instance that shares its name with a net. The SPEF reader takes such a net's
+# internal nodes (NAME:6) for pins of the instance and drops the net's parasitics.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] eq "NULL"} continue
+  $inst rename [$inst getName]_cell
+  incr renamed
+}
+puts "Names: $renamed instances renamed apart from their nets"
 
 # Fill the rows in both flavors, which the filler needs beside cells of each
 set fillers {}
@@ -87,36 +97,47 @@ foreach row [$block getRows] {
 }
 if {$gaps} { fail "$gaps gaps in the rows after fill" } else { puts "Rows: [llength [$block getRows]] rows filled" }
 
-# Check the reserved M6 tracks
-set layer [$tech findLayer M6]
-set half_width [expr {[$layer getWidth] / 2}]
-lassign [block_tracks $block $tech M6 [um_to_dbu [dict get $track_pitch M6]] \
-  [um_to_dbu [dict get $track_offset M6]]] kept reserved
-set reserved [lsort -integer [dict keys $reserved]]
-set hits 0
-set checked 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  foreach box [wire_boxes $net $layer] {
-    incr checked
-    lassign $box x0 y0 x1 y1
-    set first [lsearch -integer -sorted -bisect $reserved [expr {$y1 + $half_width - 1}]]
-    if {$first >= 0 && [lindex $reserved $first] > $y0 - $half_width} {
-      incr hits
-      if {$hits <= 5} {
-        puts [format "  %s on M6 at y %.3f to %.3f um covers the reserved track at %.3f um" [$net getName] \
-          [dbu_to_um $y0] [dbu_to_um $y1] [dbu_to_um [lindex $reserved $first]]]
+# Check the reserved tracks
+foreach layer_name $reserved_layers {
+  set layer [$tech findLayer $layer_name]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  lassign [block_tracks $block $tech $layer_name [um_to_dbu [dict get $track_pitch $layer_name]] \
+    [um_to_dbu [dict get $track_offset $layer_name]]] kept reserved
+  set reserved [lsort -integer [dict keys $reserved]]
+  set hits 0
+  set checked 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach box [wire_boxes $net $layer] {
+      incr checked
+      lassign $box x0 y0 x1 y1
+      if {!$horizontal} { lassign [list $y0 $y1 $x0 $x1] x0 x1 y0 y1 }
+      set first [lsearch -integer -sorted -bisect $reserved [expr {$y1 + $half_width - 1}]]
+      if {$first >= 0 && [lindex $reserved $first] > $y0 - $half_width} {
+        incr hits
+        if {$hits <= 5} {
+          puts [format "  %s on %s from %.3f to %.3f um covers the reserved track at %.3f um" [$net getName] \
+            $layer_name [dbu_to_um $y0] [dbu_to_um $y1] [dbu_to_um [lindex $reserved $first]]]
+        }
       }
     }
   }
-}
-if {$hits} {
-  fail "$hits M6 wire shapes on reserved tracks"
-} else {
-  puts "Reserved tracks: $checked M6 wire shapes, none on the [llength $reserved] reserved tracks"
+  if {$hits} {
+    fail "$hits $layer_name wire shapes on reserved tracks"
+  } else {
+    puts "Reserved tracks: $checked $layer_name wire shapes, none on the [llength $reserved] reserved tracks"
+  }
 }
 
 # Report clock wiring by layer, above the leaves and at them
+lassign [split $clock_trunk_layers -] trunk_bottom trunk_top
+set wiring_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend wiring_layers [$layer getName] }
+  if {[$layer getName] eq $trunk_top} break
+}
+set trunk_layers [lrange $wiring_layers [lsearch $wiring_layers $trunk_bottom] end]
 set totals {}
 set longest_low 0
 foreach net [$block getNets] {
@@ -129,25 +150,25 @@ foreach net [$block getNets] {
     }
   }
   dict incr totals "$kind nets"
-  foreach name {M1 M2 M3 M4 M5 M6} {
+  foreach name $wiring_layers {
     foreach box [wire_boxes $net [$tech findLayer $name]] {
       lassign $box x0 y0 x1 y1
       set length [expr {max($x1 - $x0, $y1 - $y0)}]
       dict set totals "$kind $name" [expr {[dict exists $totals "$kind $name"] ? \
         [dict get $totals "$kind $name"] + $length : $length}]
-      if {$kind eq "trunk" && $name ni {M5 M6}} { set longest_low [expr {max($longest_low, $length)}] }
+      if {$kind eq "trunk" && $name ni $trunk_layers} { set longest_low [expr {max($longest_low, $length)}] }
     }
   }
 }
 foreach kind {trunk leaf} {
   set line "Clock $kind: [dict get $totals "$kind nets"] nets, wiring"
-  foreach name {M1 M2 M3 M4 M5 M6} {
+  foreach name $wiring_layers {
     set length [expr {[dict exists $totals "$kind $name"] ? [dict get $totals "$kind $name"] : 0}]
     append line [format " %s %.1f um" $name [dbu_to_um $length]]
   }
   puts $line
 }
-puts [format "Clock trunk: longest piece below M5 %.3f um" [dbu_to_um $longest_low]]
+puts [format "Clock trunk: longest piece below %s %.3f um" $trunk_bottom [dbu_to_um $longest_low]]
 
 # Check supplies and antennas
 if {[catch {check_supplies} message]} { fail $message }

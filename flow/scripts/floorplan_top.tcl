@@ -57,10 +57,11 @@ set die_height [expr {$die_width / $die_aspect}]
 set first_x [snap_up [expr {($die_width - $row_width) / 2}] $origin_step_x]
 puts [format "Die %.3f x %.3f um, spine %.3f um, channels %.3f um" $die_width $die_height $spine $channel]
 
-set margin_y [snap_up $row_height $row_height]
+# The core ends at the partition rows, so that no cell is placed in the strips north and
+# south of them
 set margin_x [snap_up 1.0 $site_width]
-set core_box [list $margin_x $margin_y [snap_down [expr {$die_width - $margin_x}] $site_width] \
-  [snap_down [expr {$die_height - $margin_y}] $row_height]]
+set core_box [list $margin_x [snap_down $south_y $row_height] [snap_down [expr {$die_width - $margin_x}] $site_width] \
+  [snap_up [expr {$north_y + $part_height}] $row_height]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 reserve_tracks $reserved_layers $reserved_every
@@ -88,6 +89,28 @@ dict for {name inst} $placed {
   }
   odb::dbBlockage_create $block {*}[lmap value $strip {um_to_dbu $value}]
 }
+
+# Remove the rows between the partitions and the die edge. Global routing takes nothing
+# across a partition, not even on M7, and searches only near a net's bounding box, so a
+# cell there reached the spine only by overflowing; placement blockages alone left 336
+# cells in the strips, and the core now ends at the partition rows as well.
+set north_top [um_to_dbu [expr {$north_y + $part_height}]]
+set south_bottom [um_to_dbu $south_y]
+set spine_low [um_to_dbu [expr {$south_y + $part_height}]]
+set spine_high [um_to_dbu $north_y]
+set row_start [um_to_dbu $first_x]
+set row_end [um_to_dbu [expr {$first_x + $row_width}]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_spine [expr {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high}]
+  if {[$box yMin] >= $north_top || [$box yMax] <= $south_bottom ||
+      (!$in_spine && ([$box xMax] <= $row_start || [$box xMin] >= $row_end))} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Edge strips: $removed rows removed"
 
 # Pins: descriptors west and results east in pipe order north to south, the rest on the
 # north edge around its middle

@@ -8,8 +8,8 @@ import sys
 import klayout.db as db
 
 # Routing layers of the platform's layer map
-WIRES = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0)}
-VIAS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0)}
+WIRES = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+VIAS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0), "V6": (65, 0)}
 
 
 # Count shapes per layer through the hierarchy
@@ -27,9 +27,14 @@ def main():
     parser.add_argument("--lyt", required=True, help="technology file whose LEF paths suit the DEF's folder")
     parser.add_argument("--design", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts of the kit")
+    parser.add_argument("--block", action="append", default=[], help="NAME=GDS of a hardened block")
     parser.add_argument("--black-boxes", default="", help="pattern of cells that have no layout")
+    parser.add_argument("--top-layer", default="M6", help="highest signal layer, which must carry wires")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    top_number = int(args.top_layer[1:])
+    wire_layers = {name: layer for name, layer in WIRES.items() if int(name[1:]) <= top_number}
+    via_layers = {name: layer for name, layer in VIAS.items() if int(name[1:]) < top_number}
 
     # Check the LEF files. KLayout looks for them from the DEF's folder and, missing the
     # technology LEF, drops the vias with a warning only.
@@ -64,6 +69,33 @@ def main():
         print(f"Merging {gds}")
         layout.read(gds)
 
+    # Replace each hardened block's abstract with its layout. The block's copies of the kit's
+    # cells are skipped, so that their shapes are not doubled, and the abstract is renamed
+    # first because the reader skips a cell that exists even when empty.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for entry in args.block:
+        name, gds = entry.split("=", 1)
+        abstract = layout.cell(name)
+        if abstract is None:
+            print(f"ERROR block {name} is not in the DEF")
+            sys.exit(1)
+        abstract.name = name + "__abstract"
+        print(f"Merging {gds} for block {name}")
+        layout.read(gds, merge)
+        placed = layout.cell(name)
+        if placed is None or placed.is_empty():
+            print(f"ERROR {gds} holds no layout of {name}")
+            sys.exit(1)
+        users = 0
+        for parent in list(abstract.each_parent_cell()):
+            for inst in layout.cell(parent).each_inst():
+                if inst.cell_index == abstract.cell_index():
+                    inst.cell_index = placed.cell_index()
+                    users += 1
+        layout.delete_cell(abstract.cell_index())
+        print(f"Block {name}: {users} instances")
+
     # Copy the design's own tree
     stream = db.Layout()
     stream.dbu = layout.dbu
@@ -86,8 +118,8 @@ def main():
     print(f"Black boxes: {', '.join(sorted(boxes)) or 'none'}")
 
     # Count wires and vias
-    wires = count_shapes(stream, top, WIRES)
-    vias = count_shapes(stream, top, VIAS)
+    wires = count_shapes(stream, top, wire_layers)
+    vias = count_shapes(stream, top, via_layers)
     print("Wires: " + ", ".join(f"{name} {count}" for name, count in wires.items()))
     print("Vias: " + ", ".join(f"{name} {count}" for name, count in vias.items()))
     errors += [f"no {name} shapes, so the DEF's routing was lost"

@@ -35,38 +35,46 @@ proc route_overflow {args} {
   return $overflow
 }
 
-# Block the reserved M6 tracks. The floorplan only took them out of the track grid, which
+# Block the reserved tracks. The floorplan only took them out of the track grid, which
 # leaves wrong-way segments and via pads free to land on them.
-set layer [$tech findLayer M6]
-set pitch [um_to_dbu [dict get $track_pitch M6]]
-set offset [um_to_dbu [dict get $track_offset M6]]
-set half_width [expr {[$layer getWidth] / 2}]
-set clearance [expr {$half_width + [$layer getSpacing]}]
-lassign [block_tracks $block $tech M6 $pitch $offset] kept reserved
-set straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend straps [list [$box yMin] [$box yMax]] }
+set die [$block getDieArea]
+foreach layer_name $reserved_layers {
+  set layer [$tech findLayer $layer_name]
+  set pitch [um_to_dbu [dict get $track_pitch $layer_name]]
+  set offset [um_to_dbu [dict get $track_offset $layer_name]]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set clearance [expr {$half_width + [$layer getSpacing]}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  lassign [block_tracks $block $tech $layer_name $pitch $offset] kept reserved
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        lappend straps [expr {$horizontal ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+      }
     }
   }
-}
-set die [$block getDieArea]
-set blocked 0
-foreach y [dict keys $reserved] {
-  set covered 0
-  foreach strap $straps {
-    lassign $strap low high
-    if {$y + $clearance > $low && $y - $clearance < $high} { set covered 1; break }
+  set blocked 0
+  foreach track [dict keys $reserved] {
+    set covered 0
+    foreach strap $straps {
+      lassign $strap low high
+      if {$track + $clearance > $low && $track - $clearance < $high} { set covered 1; break }
+    }
+    if {$covered} continue
+    if {$horizontal} {
+      odb::dbObstruction_create $block $layer [$die xMin] [expr {$track - $half_width}] [$die xMax] [expr {$track + $half_width}]
+    } else {
+      odb::dbObstruction_create $block $layer [expr {$track - $half_width}] [$die yMin] [expr {$track + $half_width}] [$die yMax]
+    }
+    incr blocked
   }
-  if {$covered} continue
-  odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}]
-  incr blocked
+  puts "Reserved $layer_name tracks: [dict size $reserved], $blocked blocked, the rest under supply straps"
 }
-puts "Reserved M6 tracks: [dict size $reserved], $blocked blocked, the rest under supply straps"
 
-# Set the layers, M5 and M6 for clock nets above the leaves
+# Set the layers, the trunk layers for clock nets above the leaves
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 # Route, stopping on overflow with the congestion map written

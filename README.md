@@ -16,13 +16,14 @@ The picture is the placed top of run top-place-2 (`runs/`), drawn by
 
 ## Status
 
-The design is **not signed off**. This commit holds the specification, the
-reference model, the full RTL, both testbenches, the constraints, the flow
-through placement at both levels with stitched scan chains, and the
-partition's clock tree, routing, fill and GDS stages. The partition has been
-taken through its clock tree and global routing (run pipe-route-1). Its
-detailed routing, the top's clock tree and routing, and the sign-off runs at
-both levels are open. What each target measures today:
+The design is **not signed off**. This is the first full pass. The partition
+was routed, patched by a routed ECO, streamed and run through the whole
+sign-off (run pipe-final-1); every miss is listed in `signoff/pending`. The top
+was placed again against the routed partition's views and taken through its
+clock tree, but its global route overflowed over the partitions, and its
+floorplan was changed to keep routing off them (run top-route-1); its routing
+and sign-off are not in this commit. Figures name the run that made them;
+records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,20 +32,30 @@ both levels are open. What each target measures today:
 | pin-to-pin latency | at most 16 cycles, fixed | 13 for every descriptor | top bench, every run |
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function-lir_top` |
 | mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function-lir_pipe` |
-| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*` |
+| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*`, in CI |
 | cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-place-2 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-place-2 |
-| cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-place-2 |
-| core clock 833 MHz, setup at SS | slack 0 or better at sign-off | +32.2 ps partition, +147.3 ps top, placed with ideal clocks | pipe-place-2, top-place-2 |
-| hold at SS and FF | slack 0 or better | partition after its clock tree +18.0 ps SS, +7.7 ps FF; after global route -22.1 ps at FF on scan-in pins | pipe-route-1 |
-| SLVT share | at most 25% of cells | partition 4.4%, top 0.7%, placed | pipe-place-2, top-place-2 |
-| partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | pipe-place-2 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-final-1 |
+| cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-final-1 |
+| setup at SS, partition | slack 0 or better at sign-off | +3.3 ps | pipe-final-1 sign-off |
+| hold at TT and FF, partition | slack 0 or better | **-11.8 ps at FF (33 endpoints), -5.6 ps at TT (2)**, on scan-in pins | pipe-final-1 sign-off |
+| setup and hold, top | slack 0 or better | open: the top's detailed route is not in this commit | top-route-1 |
+| clock slew | at most 60 ps at TT | partition 37.0 ps; top open | pipe-final-1 sign-off |
+| SLVT share | at most 25% of cells | partition 4.05% of 25,432 cells routed; top 0.7% placed | `make check-slvt-lir_pipe`, top-place-2 |
+| partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | `make check-utilization-lir_pipe` |
 | plain channels | at most 12 um | 10.6 um | top-place-2 |
-| reserved M6 tracks, partition against top | aligned in R0 and MX | 13,128 of 13,128 aligned | top-place-2 |
-| skew through the hierarchy | 100 ps per domain | partition alone: clk 38.2 ps, ring_clk 24.5 ps at SS; SRAM clock pins within 9 ps of the register mean; top open | pipe-route-1 |
-| static IR drop | 1% partition, 2% top | partition 0.617% VDD, 0.534% VSS at 0.1 toggles a cycle, placed; top open | pipe-route-1 |
-| scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation passes on all 6 chains | pipe-route-1 |
-| sign-off | SIGNOFF PASS at both levels | not run beyond `lock`, `design`, `bench`, `mutants`, `coverage` and `--early` | |
+| skew through the hierarchy | 100 ps per domain | open: needs the routed top; the partition alone 31.2 ps of port skew at SS | pipe-final-1 sign-off |
+| flat timing, both corners and modes | slack 0 or better | open: needs the routed top | |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition: 240 trunk pieces over 1 um below M5, longest 29.1 um on M4**; top open | `make check-layout-rules-lir_*` |
+| reserved M6 and M7 tracks | free of signal and clock wiring | partition 2,647 M6 shapes, none on a reserved track; top open | `make check-layout-rules-lir_*` |
+| padding beside clock gates and cells of six or more signal pins | one site | partition: kept beside all 466 padded cells | `make check-layout-rules-lir_pipe` |
+| static IR drop | 1% partition, 2% top | partition 0.578% VDD, 0.586% VSS at the workload's power; top open | pipe-final-1 sign-off |
+| scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation of the routed netlist passes on all six | `make scan-shift` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 27 checks pass, hold open; top not run | pipe-final-1 |
+
+The RTL is frozen at commit af97e9c (the full RTL of the partition and the
+top; the later commit b26458d changed only the design description). The first
+full pass called for no RTL change: every miss above is in the layout. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -69,11 +80,12 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make lir_pipe-place`, `make lir_top-place` | a level through placement, with timing reports per mode |
-| `make lir_pipe-views` | the partition's abstract and one timing model per corner |
-| `make lir_pipe-gds` | the partition's clock tree, routing, fill, final checks and GDS |
+| `make lir_pipe-views` | the routed partition's abstract and one timing model per corner |
+| `make lir_pipe-gds`, `make lir_top-gds` | a level's clock tree, routing, ECO (partition), fill, final checks and GDS |
+| `make lir_pipe-signoff`, `make lir_top-signoff` | the whole sign-off run of a level |
 | `make lir_pipe-ir`, `make lir_top-ir` | the static IR drop of each level against its share |
 | `make scan-shift` | the scan shift simulation of every chain of both placed levels |
-| `make signoff` | the partition through GDS and its sign-off run, and the project's own checks |
+| `make signoff` | both levels through GDS, their sign-off runs and the project's own checks with their failing cases; it runs outside CI |
 | `make vectors` | the reference model's scenarios in `tests/cases` |
 | `make pictures` | the layout pictures in `runs/` |
 
@@ -96,9 +108,25 @@ the content of their committed inputs changes, not their dates.
 
 ## Open items
 
-- The partition's detailed routing, GDS and whole sign-off run; hold at FF on scan-in pins after global routing.
-- The top's clock tree, routing, GDS and sign-off; its grid against the 2% share.
-- The partition's timing views come from before the clock tree.
+- Partition hold: -11.8 ps at FF on 33 scan-in endpoints after the routed ECO (`signoff/pending`).
+- Partition clock trunk wiring below M5 (`signoff/pending`).
+- The top's detailed route, GDS, sign-off run, flat timing and skew through the hierarchy.
+- The top's clock insertion is about 700 ps at SS, because the tree builder brings the partition clock pins to about 460 ps and the top's registers are delayed to match the partitions' own 239 ps.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
-- The worst partition paths start at `desc_valid` and `time_tick`, with 700 ps outside; they have about 32 ps left before the clock tree.
-- Gate-level simulation, equivalence and the crossing check have not been run.
+- The top has no routed ECO stage.
+
+## Checks that the project runs itself
+
+These checks stand beside sign-off. Each reads the routed databases or the
+final netlists, prints its figures, and has a `-bad` twin that must see it
+fail on a broken input from `tests/cases/`.
+
+| check | target | what it reads |
+|---|---|---|
+| flat timing, SS and FF, `func` and `shift` | `make check-flat-timing` | both final netlists, the top's SPEF and the partition's SPEF under each of the eight copies |
+| skew per clock domain through the hierarchy | `make check-skew` | the same flat session |
+| partition utilization at start, top channels | `make check-utilization-lir_pipe`, `-lir_top` | the partition's floorplan, the top's final database |
+| SLVT share | `make check-slvt-lir_pipe`, `-lir_top` | each final database |
+| clock trunk layers, reserved tracks, padding | `make check-layout-rules-lir_pipe`, `-lir_top` | each final database |
+| no control output unknown after reset | `make x-check` | the RTL, four-state in Icarus |
+| scan shift through every chain | `make scan-shift` | both routed netlists with the kit's cell models |
