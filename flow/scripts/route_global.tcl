@@ -92,10 +92,17 @@ report_corner_slack 6_groute_before_repair
 # Repair and reroute the changed nets
 set hold_margin 10
 global_route -start_incremental
-repair_design
+
+# Repair. At the top, repair_design can drop a wire buffer over a partition, more than 100
+# rows from the nearest free site, where its own legalization gives up; the wide search
+# below places it.
+if {[catch {repair_design} message]} {
+  if {![string match *DPL-0036* $message]} { error $message }
+  puts "repair_design: $message, legalized below"
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement {2500 500}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 global_connect

@@ -10,7 +10,7 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
   puts "Abstract written: $out/views/$design.lef ($stage)"
-  return
+  exit
 }
 
 # Time the model's ports from ideal drivers, so that the top's own drivers are not counted
@@ -45,7 +45,7 @@ if {!$routed} {
   puts -nonewline $handle $text
   close $handle
   puts "Timing model written: $file ($::env(CORNERS) corner alone, placed, $count clock tree figures zeroed)"
-  return
+  exit
 }
 
 # Report the clock insertion that the top balances against
