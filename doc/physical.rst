@@ -56,7 +56,10 @@ Nothing routes across a partition below M7, because its abstract blocks M1 to
 M6, and the strips between the outer partitions and the die edge are only
 6 um wide. With the port pins spread along 80% of the east and west edges, the
 global route of the top overflowed by about 42,000 gcell edges, all of them
-over partitions, so the pins were moved into the spine's height.
+over partitions, so the pins were moved into the spine's height. The core ends
+at the partition rows and the strips beside the outer partitions carry no
+rows, so that no cell is placed where its nets can reach the spine only across
+a partition (run top-route-1).
 
 Timing budgets
 --------------
@@ -100,7 +103,9 @@ until each clock's branches are within half a buffer of the latest one. At the
 top, a partition's branch counts the partition's own insertion, the middle of
 the minimum and maximum clock tree paths in its slow timing model (238.7 ps for
 ``clk`` and 142.9 ps for ``ring_clk``), so that the top's registers line up
-with the partitions' registers and not with their clock pins. The top also
+with the partitions' registers and not with their clock pins. The tree builder
+brings the partition clock pins to about 470 ps at SS, so the top's registers
+arrive at about 716 ps and take about 550 delay buffers (run top-final-1). The top also
 moves each leaf buffer to the middle of its registers when the builder left it
 more than 8 um away, and gives registers still over 55 ps of clock slew at SS a
 leaf buffer of their own.
