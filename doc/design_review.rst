@@ -86,15 +86,19 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - high
      - Partition delays stay at 700 ps and the top's own paths are held to
        600 ps.
-     - top and partition constraints; flat timing run (open until routing)
+     - top and partition constraints; flat timing run top-final-1, which
+       misses setup by 89.7 ps at SS on partition scan-in pins and hold by
+       32.2 ps at FF into the partitions' input registers (open, listed as
+       pending)
    * - R9
      - With 4.0 ns outside, a partition may use 5.96 ns inside, and the pipe 3
        to pipe 4 hop needs 12.3 ns.
      - high
      - Partition ring ports get 6.0 ns outside with the node's registers at
        the pins, and the ring leaves the top through a top register.
-     - partition constraints; flat timing run on every hop (open until
-       routing)
+     - partition constraints; flat timing run top-final-1, whose five worst
+       setup endpoints at SS are scan-in and west port paths of ``clk``; the
+       ring hops have not been read one by one
    * - R10
      - Two 84 um hash tables cannot stack in a 111 um partition, and side by
        side the outer table's 266 pins face the inner one's back.
@@ -110,7 +114,8 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - SRAM clock pins are sinks of the register tree from the start, each
        behind its own buffer.
      - partition clock tree, run pipe-route-1 (SRAM pins within 9 ps of the
-       register mean, clock-pin slew at most 47 ps); the top's tree is open
+       register mean, clock-pin slew at most 47 ps); clock slew at most
+       37.0 ps at TT in the routed partition's sign-off (pipe-final-1)
    * - S1
      - Refresh runs before software configures the policers. It reads each
        unwritten bucket as full from an undefined burst, writes that count

@@ -117,12 +117,13 @@ $(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_droute.odb $(call stamp,$(TOP_OUT)/stamps
 $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.v $(TOP_FINAL)/lir_top.lyt: $(TOP_FINAL)/lir_top.odb
 
 # Stream with the partition's GDS in place of its abstract
-$(TOP_FINAL)/lir_top.gds: $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.lyt $(PIPE_FINAL)/lir_pipe.gds \
+$(TOP_FINAL)/lir_top.gds: $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.lyt $(PIPE_FINAL)/lir_pipe.gds $(PIPE_OUT)/views/lir_pipe.lef \
     $(call stamp,$(TOP_OUT)/stamps/9_gds,flow/scripts/gds.py)
 	@echo "== lir_top: 9_gds"
 	@start=$$(date +%s); \
 	if cd $(TOP_FINAL) && $(FLOW_PYTHON) $(CURDIR)/flow/scripts/gds.py --def lir_top.def --lyt lir_top.lyt \
 	    --design lir_top --gds $(CELL_GDS) --block lir_pipe=$(CURDIR)/$(PIPE_FINAL)/lir_pipe.gds \
+	    --block-lef $(CURDIR)/$(PIPE_OUT)/views/lir_pipe.lef \
 	    --black-boxes 'fake(ram|regfile)_.*' --top-layer M7 --out lir_top.gds \
 	    > $(CURDIR)/$(TOP_OUT)/logs/9_gds.log 2>&1; then \
 	  grep -v '^Merging' $(CURDIR)/$(TOP_OUT)/logs/9_gds.log; \

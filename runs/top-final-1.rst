@@ -35,5 +35,60 @@ the stage now legalizes with a wide search::
     6_groute at ss: setup WNS -7.1 ps, TNS -21.6 ps; hold WNS 9.6 ps
     6_groute at ff: setup WNS 174.8 ps, TNS 0.0 ps; hold WNS -1.4 ps, TNS -4.3 ps
 
-Detailed route on 12 threads: 7,713 markers after the first pass and about
-5,500 during the second; the rest of this record follows when it ends.
+Detailed route. 4,031 s on 12 threads, from 7,713 markers after the first
+pass to none. Final stage::
+
+    Rows: 2629 rows filled
+    Reserved tracks: 4693 M6 wire shapes, none on the 1112 reserved tracks
+    Reserved tracks: 1035 M7 wire shapes, none on the 2223 reserved tracks
+    Clock trunk: longest piece below M6 92.376 um
+    8_final at ss: setup WNS -5.6 ps, TNS -6.6 ps; hold WNS 9.6 ps
+    8_final at ff: setup WNS 158.4 ps, TNS 0.0 ps; hold WNS -22.8 ps, TNS -727.5 ps
+
+The GDS holds the eight copies of the partition's GDS in place of its
+abstract (186 cells, the kit's SRAMs as empty cells).
+
+Hold at FF. The worst path runs from ``west_valid_reg[3]`` into
+``u_pipe3/desc_valid``: the top's register is clocked at 331.9 ps and the
+partition pin at 307.0 ps, and the partition's model asks for 116.4 ps of hold
+at that pin, which is its own insertion. The branches were balanced at SS
+only, where the top's registers sit 239 ps after the partition pins; at FF the
+chains of BUFx2 delay buffers that make up that gap shrink less than the
+partition's tree, and the top's registers move early. The partition's views
+used for the layout came from its first ECO round; the final stage and sign-off
+read those of the second, whose insertion differs by under 1 ps.
+
+The project's own checks on the final database: channels at most 10.638 um;
+SLVT 294 of 27,536 cells (1.07%); reserved M6 and M7 tracks clear; padding
+kept beside all 477 padded cells. The clock trunk rule fails: 267 trunk pieces
+over 1 um lie below M6 (M2 24, M3 66, M4 86, M5 91), the longest 92.4 um, the
+same cause as in the partition.
+
+Flat timing of both final netlists with the partition's SPEF under each copy
+(``make check-flat-timing``) fails setup in ``func`` at SS on scan-in pins
+inside the partitions, which the partition's own sign-off passes::
+
+    -89.7 ps  u_pipe*/p9_handle_reg[1]/SI (clk), 2 copies
+    -48.4 ps  u_pipe*/p3_handle_reg[14]/SI (clk)
+    -12.8 ps  west_key_reg[277]/D (clk)
+    flat timing ss func: setup WNS -89.7 ps, TNS -220.3 ps; hold WNS +0.6 ps
+    flat timing ss shift: setup WNS +396.2 ps, TNS 0.0 ps; hold WNS +9.6 ps
+    flat timing ff func: setup WNS +102.9 ps, TNS 0.0 ps; hold WNS -32.2 ps, TNS -2450.0 ps
+    flat timing ff shift: setup WNS +728.0 ps, TNS 0.0 ps; hold WNS -32.2 ps, TNS -289.2 ps
+
+The hold misses at FF sit on the partitions' input registers
+(``u_input.refresh_bucket_reg[0]/D``, ``u_input.p1_handle_reg[8]/D``), the
+same cause as the top's own miss above. Skew through the hierarchy
+(``make check-skew``)::
+
+    skew ss clk: 120.3 ps over 26276 pins, limit 100 ps; earliest 647.0 ps at west_key_reg[71]/CLK, latest 767.2 ps at u_core_reset_sync.first_stage_reg/CLK; FAIL
+    skew ss ring_clk: 70.8 ps over 6427 pins, limit 100 ps; PASS
+    skew ff clk: 124.6 ps over 26276 pins, limit 100 ps; earliest 370.7 ps at west_key_reg[81]/CLK, latest 495.3 ps at u_pipe3/p3_entries_reg[119]/CLK; FAIL
+    skew ff ring_clk: 65.5 ps over 6427 pins, limit 100 ps; PASS
+
+The scan shift simulation of both routed netlists, with each partition's
+netlist in place of its block, passes on all 54 chains.
+
+The first GDS placed the four mirrored partitions about the wrong line, because
+KLayout read the DEF without the partition's abstract and so without its size;
+sign-off's LVS found them out of place. The GDS step now reads the abstract too.

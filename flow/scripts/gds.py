@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts of the kit")
     parser.add_argument("--block", action="append", default=[], help="NAME=GDS of a hardened block")
+    parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block")
     parser.add_argument("--black-boxes", default="", help="pattern of cells that have no layout")
     parser.add_argument("--top-layer", default="M6", help="highest signal layer, which must carry wires")
     parser.add_argument("--out", required=True)
@@ -41,7 +42,10 @@ def main():
     tech = db.Technology()
     tech.load(args.lyt)
     options = tech.load_layout_options
-    lefs = list(options.lefdef_config.lef_files)
+    # Read each hardened block's abstract too: without its size, the DEF reader places a
+    # mirrored block about the wrong line
+    lefs = list(options.lefdef_config.lef_files) + [os.path.abspath(lef) for lef in args.block_lef]
+    options.lefdef_config.lef_files = lefs
     def_folder = os.path.dirname(os.path.abspath(args.def_file))
     missing = [lef for lef in lefs if not os.path.isfile(os.path.join(def_folder, lef))]
     if missing:

@@ -16,13 +16,15 @@ The picture is the placed top of run top-place-2 (`runs/`), drawn by
 
 ## Status
 
-The design is **not signed off**. This is the first full pass. The partition
-was routed, patched by a routed ECO, streamed and run through the whole
-sign-off (run pipe-final-1); every miss is listed in `signoff/pending`. The top
-was placed again against the routed partition's views and taken through its
-clock tree, but its global route overflowed over the partitions, and its
-floorplan was changed to keep routing off them (run top-route-1); its routing
-and sign-off are not in this commit. Figures name the run that made them;
+The design is **not signed off**. This is the first full pass. `make` builds
+both levels to GDS. The partition has had a whole sign-off run, and the top's
+run was still going at this commit; every miss seen is listed in
+`signoff/pending`. The partition was routed, patched by a routed ECO
+and streamed (run pipe-final-1); its run is OPEN with hold the only miss.
+The top was placed again against the routed partition's views, with its pins
+and rows kept away from the partitions after its first global route
+overflowed over them (run top-route-1), and then routed and streamed with the
+partition's GDS inside (run top-final-1). Figures name the run that made them;
 records are in `runs/`.
 
 | target | specification | measured | run |
@@ -38,19 +40,19 @@ records are in `runs/`.
 | cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-final-1 |
 | setup at SS, partition | slack 0 or better at sign-off | +3.3 ps | pipe-final-1 sign-off |
 | hold at TT and FF, partition | slack 0 or better | **-11.8 ps at FF (33 endpoints), -5.6 ps at TT (2)**, on scan-in pins | pipe-final-1 sign-off |
-| setup and hold, top | slack 0 or better | open: the top's detailed route is not in this commit | top-route-1 |
-| clock slew | at most 60 ps at TT | partition 37.0 ps; top open | pipe-final-1 sign-off |
-| SLVT share | at most 25% of cells | partition 4.05% of 25,432 cells routed; top 0.7% placed | `make check-slvt-lir_pipe`, top-place-2 |
+| setup and hold, top | slack 0 or better | **setup -5.6 ps at SS, hold -22.8 ps at FF** into the partitions' `desc_valid` pins, the flow's final report | top-final-1 |
+| clock slew | at most 60 ps at TT | partition 37.0 ps; top 48.5 ps at SS after its tree | pipe-final-1 sign-off, top-final-1 |
+| SLVT share | at most 25% of cells | partition 4.05% of 25,432 cells, top 1.07% of 27,536, routed | `make check-slvt-lir_*` |
 | partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | `make check-utilization-lir_pipe` |
-| plain channels | at most 12 um | 10.6 um | top-place-2 |
-| skew through the hierarchy | 100 ps per domain | open: needs the routed top; the partition alone 31.2 ps of port skew at SS | pipe-final-1 sign-off |
-| flat timing, both corners and modes | slack 0 or better | open: needs the routed top | |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition: 240 trunk pieces over 1 um below M5, longest 29.1 um on M4**; top open | `make check-layout-rules-lir_*` |
-| reserved M6 and M7 tracks | free of signal and clock wiring | partition 2,647 M6 shapes, none on a reserved track; top open | `make check-layout-rules-lir_*` |
-| padding beside clock gates and cells of six or more signal pins | one site | partition: kept beside all 466 padded cells | `make check-layout-rules-lir_pipe` |
-| static IR drop | 1% partition, 2% top | partition 0.578% VDD, 0.586% VSS at the workload's power; top open | pipe-final-1 sign-off |
-| scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation of the routed netlist passes on all six | `make scan-shift` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 27 checks pass, hold open; top not run | pipe-final-1 |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top` |
+| skew through the hierarchy | 100 ps per domain | **`clk` 120.3 ps at SS, 124.6 ps at FF**; `ring_clk` 70.8 ps and 65.5 ps | `make check-skew` |
+| flat timing, both corners and modes | slack 0 or better | **`func` setup -89.7 ps at SS on partition scan-in pins, hold -32.2 ps at FF (TNS -2,450 ps) into the partitions' input registers**; `shift` passes setup at both corners but misses hold by 32.2 ps at FF (TNS -289 ps) | `make check-flat-timing` |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition: 240 trunk pieces over 1 um below M5, longest 29.1 um on M4; top: 267 below M6, longest 92.4 um** | `make check-layout-rules-lir_*` |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track: partition 2,647 M6 shapes; top 4,693 M6 and 1,035 M7 shapes | `make check-layout-rules-lir_*` |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition and 477 of the top | `make check-layout-rules-lir_*` |
+| static IR drop | 1% partition, 2% top | partition 0.578% VDD, 0.586% VSS at the workload's power; top not yet read | pipe-final-1 sign-off |
+| scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation of the routed netlists passes on all 6 partition chains and all 54 top chains | `make scan-shift` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 27 checks pass, hold open; top: the whole run had not ended at this commit, with `slack` and `electrical` failed and 17 checks passed so far (LVS, crossings, structure, equivalence, bench, mutants, coverage, gate-level simulation, power, grid) | pipe-final-1, top-final-1 |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). The first
@@ -108,12 +110,15 @@ the content of their committed inputs changes, not their dates.
 
 ## Open items
 
-- Partition hold: -11.8 ps at FF on 33 scan-in endpoints after the routed ECO (`signoff/pending`).
-- Partition clock trunk wiring below M5 (`signoff/pending`).
-- The top's detailed route, GDS, sign-off run, flat timing and skew through the hierarchy.
-- The top's clock insertion is about 700 ps at SS, because the tree builder brings the partition clock pins to about 460 ps and the top's registers are delayed to match the partitions' own 239 ps.
+Each is in `signoff/pending` with its figure and cause.
+
+- Hold at FF in the partition (-11.8 ps, scan-in pins) after the routed ECO moved leaf clock buffers without balancing the tree again.
+- Hold at FF at the top and in flat timing, into the partitions' inputs: the top's clock branches are balanced at SS only, where its registers sit 239 ps after the partition pins, and at FF its delay-buffer chains leave them early.
+- Setup in flat timing on partition scan-in pins in `func` mode, and the top's own setup of -5.6 ps at SS.
+- Clock trunk wiring below the permitted layers at both levels.
+- The top's clock insertion is about 716 ps at SS, because the tree builder brings the partition clock pins to about 470 ps; a trunk of its own to the partition pins would shorten it.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
-- The top has no routed ECO stage.
+- The top has no routed ECO stage, and it was laid out against the views of the partition's first ECO round; sign-off reads those of the second.
 
 ## Checks that the project runs itself
 
