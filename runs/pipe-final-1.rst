@@ -56,6 +56,11 @@ on hold only::
     fail hold/func/FF: -0.011761 ns (at least 0), u_control.done_data_reg[33]/QN to u_input.refresh_bucket_reg[7]/SI; 33 of 7892 endpoints miss
     SIGNOFF FAIL lir_pipe (not signed off): 27 passed; failed: slack, record
 
+With the misses in ``signoff/pending`` and the figures recorded in
+``runs/signoff.csv``, the run on the final GDS reads::
+
+    SIGNOFF OPEN lir_pipe (not signed off): 28 passed; open: slack
+
 On the worst path the launching flop's clock arrives at 140.4 ps and the
 capturing flop's at 185.0 ps at FF, which the partition's tree held within
 about 20 ps before the ECO. The moved leaf buffers are the likely cause; the

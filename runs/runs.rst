@@ -17,7 +17,7 @@ top-place-2       lir_top     placement     +147.3    0       -0.9      not run 
 pipe-route-1      lir_pipe    global route  -0.6      -0.6    -22.1 ff  0          --    131.1 x 105.0 um, 21,087 placed cells
 pipe-final-1      lir_pipe    sign-off      +3.3      0       -11.8 ff  0          0     131.1 x 105.0 um, 25,432 cells with fill aside
 top-route-1       lir_top     global route  +50.6 cts 0       +7.6 ff   19,785     --    568.9 x 284.4 um, stopped on overflow
-top-final-1       lir_top     global route  -7.1      -21.6   -1.4 ff   0          --    568.9 x 284.4 um, 22,582 own cells placed
+top-final-1       lir_top     sign-off      -5.6      -6.6    -22.8 ff  0          0     568.9 x 284.4 um, 22,582 own cells placed
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

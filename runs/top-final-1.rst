@@ -1,5 +1,5 @@
-top-final-1: the top on the routed partition, through detailed route
-===================================================================
+top-final-1: the top on the routed partition, to GDS and sign-off
+=================================================================
 
 The top was synthesized and placed again on the timing models of the routed
 partition, with the descriptor and result pins within the spine's height, the
@@ -92,3 +92,27 @@ netlist in place of its block, passes on all 54 chains.
 The first GDS placed the four mirrored partitions about the wrong line, because
 KLayout read the DEF without the partition's abstract and so without its size;
 sign-off's LVS found them out of place. The GDS step now reads the abstract too.
+
+Sign-off (``signoff run signoff/lir_top.toml``, 2,398 s), 25 checks pass,
+among them LVS, DRC, routing, IR drop (0.419% VDD, 0.448% VSS), clock slew
+(45.4 ps at TT), crossings, structure, equivalence, the bench, mutants and
+coverage. It fails four::
+
+    fail output_setup/func/SS: -0.005141 ns (at least 0), u_pipe7/scan_out[0] to scan_out[42]; 2 of 591 endpoints miss
+    fail hold/func/FF: -0.02279 ns (at least 0), west_valid_reg[3]/QN to u_pipe3/desc_valid; 76 of 8188 endpoints miss, by 0.7275 ns in all
+    fail port_skew/func/SS/clk: 0.081961 ns (at most 0.06), core_reset_n_reg/CLK at 0.721, mean 0.639; 1 of 1066 port registers over
+    fail slew/func/SS: 243 pins over; worst place8564/A 0.9454 ns (at most 0.32)
+    fail lir_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lir_top (not signed off): 25 passed; failed: slack, clocks, electrical, levels
+
+Setup at SS is +3.1 ps in sign-off against the flow's -5.6 ps. The partition's
+GDS had been streamed again, with the same content, after its own run, which
+is why ``levels`` found no run of the partition on that file. The partition's
+run was repeated on that GDS (SIGNOFF OPEN, 28 passed, hold open), and
+``levels`` alone then read::
+
+    OPEN  levels       0 of 1 items passed, 26 s
+            fail lir_pipe: build/signoff/lir_pipe/report.json says OPEN [open: listed at the block's level]
+ The input slew misses sit on nets
+that global routing took round the partitions after repair had sized them on
+estimates; the top has no routed ECO stage to repair them.

@@ -17,9 +17,8 @@ The picture is the placed top of run top-place-2 (`runs/`), drawn by
 ## Status
 
 The design is **not signed off**. This is the first full pass. `make` builds
-both levels to GDS. The partition has had a whole sign-off run, and the top's
-run was still going at this commit; every miss seen is listed in
-`signoff/pending`. The partition was routed, patched by a routed ECO
+both levels to GDS, and each has had a whole sign-off run, with every miss
+listed in `signoff/pending`. The partition was routed, patched by a routed ECO
 and streamed (run pipe-final-1); its run is OPEN with hold the only miss.
 The top was placed again against the routed partition's views, with its pins
 and rows kept away from the partitions after its first global route
@@ -40,8 +39,8 @@ records are in `runs/`.
 | cells, all | about 191,000 and 56 macros | 190,463 and 56 macros at synthesis | pipe-place-2, top-final-1 |
 | setup at SS, partition | slack 0 or better at sign-off | +3.3 ps | pipe-final-1 sign-off |
 | hold at TT and FF, partition | slack 0 or better | **-11.8 ps at FF (33 endpoints), -5.6 ps at TT (2)**, on scan-in pins | pipe-final-1 sign-off |
-| setup and hold, top | slack 0 or better | **setup -5.6 ps at SS, hold -22.8 ps at FF** into the partitions' `desc_valid` pins, the flow's final report | top-final-1 |
-| clock slew | at most 60 ps at TT | partition 37.0 ps; top 48.5 ps at SS after its tree | pipe-final-1 sign-off, top-final-1 |
+| setup and hold, top | slack 0 or better | setup +3.1 ps at SS, but **-5.1 ps at SS on 2 scan outputs and hold -22.8 ps at FF on 76 endpoints** into the partitions' inputs | top-final-1 sign-off |
+| clock slew | at most 60 ps at TT | partition 37.0 ps, top 45.4 ps | pipe-final-1, top-final-1 sign-off |
 | SLVT share | at most 25% of cells | partition 4.05% of 25,432 cells, top 1.07% of 27,536, routed | `make check-slvt-lir_*` |
 | partition utilization at start | 56%, cells and macros over the core, padding excluded | 55.9% | `make check-utilization-lir_pipe` |
 | plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top` |
@@ -50,9 +49,9 @@ records are in `runs/`.
 | clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition: 240 trunk pieces over 1 um below M5, longest 29.1 um on M4; top: 267 below M6, longest 92.4 um** | `make check-layout-rules-lir_*` |
 | reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track: partition 2,647 M6 shapes; top 4,693 M6 and 1,035 M7 shapes | `make check-layout-rules-lir_*` |
 | padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition and 477 of the top | `make check-layout-rules-lir_*` |
-| static IR drop | 1% partition, 2% top | partition 0.578% VDD, 0.586% VSS at the workload's power; top not yet read | pipe-final-1 sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.578% VDD, 0.586% VSS; top 0.419% VDD, 0.448% VSS, with ideal supplies at the M9 pins | pipe-final-1, top-final-1 sign-off |
 | scan | full scan, chains of at most about 1,000 per domain | partition five chains of 576 or 577 on clk and 724 on ring_clk; shift simulation of the routed netlists passes on all 6 partition chains and all 54 top chains | `make scan-shift` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 27 checks pass, hold open; top: the whole run had not ended at this commit, with `slack` and `electrical` failed and 17 checks passed so far (LVS, crossings, structure, equivalence, bench, mutants, coverage, gate-level simulation, power, grid) | pipe-final-1, top-final-1 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 28 checks pass, `slack` (hold) pending; top SIGNOFF FAIL, 25 checks pass (LVS, DRC, routing, IR, crossings among them), `slack`, `clocks` (one port register) and `electrical` (slew) fail and are listed as pending, and `levels`, run again after the partition's run on its final GDS, is OPEN because the partition is | pipe-final-1, top-final-1 |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). The first
@@ -114,7 +113,9 @@ Each is in `signoff/pending` with its figure and cause.
 
 - Hold at FF in the partition (-11.8 ps, scan-in pins) after the routed ECO moved leaf clock buffers without balancing the tree again.
 - Hold at FF at the top and in flat timing, into the partitions' inputs: the top's clock branches are balanced at SS only, where its registers sit 239 ps after the partition pins, and at FF its delay-buffer chains leave them early.
-- Setup in flat timing on partition scan-in pins in `func` mode, and the top's own setup of -5.6 ps at SS.
+- Setup in flat timing on partition scan-in pins in `func` mode, and two scan outputs of the top 5.1 ps short at SS.
+- Input slew over 0.32 ns on 243 pins of the top, on nets that run round the partitions, and one port register of the top 82 ps from the port registers' mean clock arrival.
+- Skew through the hierarchy on `clk`: 120.3 ps at SS against 100 ps.
 - Clock trunk wiring below the permitted layers at both levels.
 - The top's clock insertion is about 716 ps at SS, because the tree builder brings the partition clock pins to about 470 ps; a trunk of its own to the partition pins would shorten it.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
