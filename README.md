@@ -9,9 +9,10 @@ color-aware two-rate three-color meter (RFC 2698). The block is a top level,
 per 400GbE port, each taking one descriptor per cycle at 833 MHz on ASAP7. It
 has about 191,000 cells and 56 SRAM macros.
 
-![lir_top placed: eight partitions in two rows, the spine between them](runs/lir_top_small.png)
+![lir_top routed: eight partitions in two rows, the spine between them](runs/lir_top_small.png)
 
-The picture is the placed top of run top-place-2 (`runs/`), drawn by
+The picture is the routed top of run top-final-1 (`runs/lir_top_final.png` in
+full, `runs/lir_pipe_final.png` for the partition of run pipe-final-1), drawn by
 `make pictures`.
 
 ## Status
