@@ -1,7 +1,7 @@
 # Back end of both levels: clock tree, routing, ECO, fill and GDS
 
-BACKEND_THREADS := 6
-ECO_THREADS := 10
+BACKEND_THREADS := 8
+ECO_THREADS := 8
 PIPE_FINAL := $(PIPE_OUT)/final
 CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 PIPE_STAGES := $(PIPE_OUT)/5_cts.odb $(PIPE_OUT)/6_groute.odb $(PIPE_OUT)/7_droute.odb $(PIPE_OUT)/7_eco.odb \
@@ -14,14 +14,14 @@ $(PIPE_OUT)/7_eco.odb: FLOW_THREADS := $(ECO_THREADS)
 $(PIPE_OUT)/5_cts.odb: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),cts,5_cts)
 
-$(PIPE_OUT)/6_groute.odb: $(PIPE_OUT)/5_cts.odb $(call stamp,$(PIPE_OUT)/stamps/6_groute,flow/scripts/route_global.tcl)
+$(PIPE_OUT)/6_groute.odb: $(PIPE_OUT)/5_cts.odb $(call stamp,$(PIPE_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),route_global,6_groute)
 
 $(PIPE_OUT)/7_droute.odb: $(PIPE_OUT)/6_groute.odb $(call stamp,$(PIPE_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),route_detail,7_droute)
 
-# Routed ECO: leaf clock buffers and hold margin, timed at all three corners
-$(PIPE_OUT)/7_eco.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/7_eco,flow/scripts/eco.tcl)
+# Routed ECO: slew and hold margin, timed at all three corners
+$(PIPE_OUT)/7_eco.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/7_eco,flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),eco,7_eco,CORNERS="ss tt ff")
 
 # Fill and final checks; the DEF, netlist and KLayout technology file come with the database
@@ -104,7 +104,7 @@ $(TOP_STAGES): FLOW_THREADS := $(TOP_THREADS)
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),cts,5_cts)
 
-$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_groute,flow/scripts/route_global.tcl)
+$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_global,6_groute)
 
 $(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)

@@ -64,6 +64,12 @@ set m6_strap_pitch 5.4
 set scan_chains {clk 5 ring_clk 1}
 set scan_chain_limit 1000
 
+# Clock tree: leaf buffers farther than this from the middle of their registers are moved
+# there before the branches are balanced (um), and registers whose clock slew at the slow
+# corner still exceeds the second figure get a leaf buffer of their own (ps)
+set cts_leaf_reach 8.0
+set cts_leaf_slew 55.0
+
 # Placement
 set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_L

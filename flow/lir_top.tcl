@@ -66,6 +66,14 @@ set partition_budget 600
 set cts_leaf_reach 8.0
 set cts_leaf_slew 55.0
 
+# Clock trunks: the H-tree's buffers, the taps for the top's own registers, and where each
+# trunk comes down the middle channel (um)
+set clock_trunk {
+  buffer     BUFx16f_ASAP7_75t_L
+  tap_buffer BUFx12f_ASAP7_75t_L
+  entry_x    {clk 283.2 ring_clk 286.8}
+}
+
 # Placement
 set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_L

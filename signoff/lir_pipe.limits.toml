@@ -46,3 +46,8 @@ macro_mw.fakeregfile_64x64 = 0.6
 [[goal]]
 figure = "bench_throughput_mdps"
 min = 833
+
+# Outline at RTL freeze: 56% utilization at start gives 131.1 x 105.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 13800

@@ -71,3 +71,8 @@ min = 6664
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: two rows of four partitions, channels of at most 12 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 162000

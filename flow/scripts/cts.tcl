@@ -98,12 +98,13 @@ proc mean_arrival {iterms clock corner} {
 
 # Report latency, spread and SRAM offsets
 proc report_clock_tree {file} {
+  global hard_blocks
   sta::worst_slack_cmd max
   set times {}
   set worst_slew 0.0
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    if {[string match ICG* $cell] || [string match fake* $cell] || [dict exists $hard_blocks $cell]} continue
     dict for {clock corners} [clock_arrivals $pin] {
       dict for {corner time} $corners { dict lappend times [list $clock $corner] $time }
     }
@@ -176,11 +177,11 @@ dict for {role inst} $macro_insts {
 }
 puts "SRAM clock pins: [dict size $branches] behind their own $sram_clock_buffer"
 
-# Read a hardened block's clock insertion at the slow corner from its timing model, as the
-# middle of its minimum and maximum clock tree paths
-proc block_insertion {master pin} {
+# Read a hardened block's clock insertion at a corner from its timing model, as the middle of
+# its minimum and maximum clock tree paths
+proc block_insertion {master pin {corner SS}} {
   global hard_blocks
-  set handle [open [dict get $hard_blocks $master]/${master}_SS.lib]
+  set handle [open [dict get $hard_blocks $master]/${master}_$corner.lib]
   set text [read $handle]
   close $handle
   if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "$master: no time unit in its timing model" }
@@ -200,6 +201,8 @@ proc block_insertion {master pin} {
 set block_clock_buffer BUFx12f_ASAP7_75t_L
 set block_pins 0
 set branch_offsets {}
+set branch_offsets_ff {}
+set block_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $hard_blocks [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
@@ -214,6 +217,8 @@ foreach inst [$block getInsts] {
     set buffer [buffer_loads [list $iterm] $block_clock_buffer [$inst getName]_$pin [list $x $y]]
     dict set branches [$buffer getName] [list [[$iterm getMTerm] getName] [input_iterm $buffer]]
     dict set branch_offsets [$buffer getName] [block_insertion [[$inst getMaster] getName] $pin]
+    dict set branch_offsets_ff [$buffer getName] [block_insertion [[$inst getMaster] getName] $pin FF]
+    dict set block_buffers [$buffer getName] [list $x [dbu_to_um $pin_y]]
     incr block_pins
   }
 }
@@ -264,11 +269,97 @@ proc center_of {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# Build each clock's trunk where the level asks for one: from the port down the middle channel
+# to the middle of the spine, then an H-tree along the spine to one node below each column of
+# partition clock pins. Every horizontal segment has the same length and driver, so the pins
+# line up by construction. Each node drives the buffers ahead of its two partition pins and a
+# tap for the top's registers nearest that column; the builder grows trees below the taps only.
+set tap_nets {}
+if {[info exists clock_trunk]} {
+  set trunk_buffer [dict get $clock_trunk buffer]
+  set tap_buffer [dict get $clock_trunk tap_buffer]
+  set entry_x [dict get $clock_trunk entry_x]
+  foreach clock_port [dict keys $entry_x] {
+    set net [[$block findBTerm $clock_port] getNet]
+
+    # Find the columns and the middle of the spine from the partition pin buffers
+    set pin_buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getInst] getName]
+      if {[dict exists $block_buffers $name]} {
+        lappend pin_buffers $iterm
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $pin_buffers]} { error "$clock_port: no partition clock pin found for its trunk" }
+    set columns [lsort -real -unique [lmap iterm $pin_buffers {lindex [dict get $block_buffers [[$iterm getInst] getName]] 0}]]
+    set pin_ys [lmap iterm $pin_buffers {lindex [dict get $block_buffers [[$iterm getInst] getName]] 1}]
+    set spine_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+    if {[llength $columns] != 4} { error "$clock_port: the trunk needs four columns of partition pins, found $columns" }
+    set root_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+
+    # Give the registers nearest each column a tap
+    set column_registers [lrepeat 4 {}]
+    foreach iterm $registers {
+      set x [lindex [location_of [$iterm getInst]] 0]
+      set nearest 0
+      foreach index {1 2 3} {
+        if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $nearest])} { set nearest $index }
+      }
+      lset column_registers $nearest [concat [lindex $column_registers $nearest] [list $iterm]]
+    }
+    set nodes {}
+    foreach index {0 1 2 3} {
+      set x [lindex $columns $index]
+      set loads {}
+      foreach iterm $pin_buffers {
+        if {[lindex [dict get $block_buffers [[$iterm getInst] getName]] 0] == $x} { lappend loads $iterm }
+      }
+      set group [lindex $column_registers $index]
+      if {[llength $group]} {
+        set tap [buffer_loads $group $tap_buffer ${clock_port}_tap_$index [list $x $spine_y]]
+        dict set branches [$tap getName] [list $clock_port [input_iterm $tap]]
+        lappend tap_nets ${clock_port}_tap_$index
+        lappend loads [input_iterm $tap]
+      }
+      lappend nodes [input_iterm [buffer_loads $loads $trunk_buffer ${clock_port}_trunk_node_$index [list $x $spine_y]]]
+    }
+
+    # Join the columns in pairs, with a repeater halfway between the pair and the root
+    set halves {}
+    foreach {west east} {0 1 2 3} {
+      set x [expr {([lindex $columns $west] + [lindex $columns $east]) / 2}]
+      set pair [buffer_loads [list [lindex $nodes $west] [lindex $nodes $east]] $trunk_buffer \
+        ${clock_port}_trunk_pair_$west [list $x $spine_y]]
+      set repeater [buffer_loads [list [input_iterm $pair]] $trunk_buffer ${clock_port}_trunk_half_$west \
+        [list [expr {($x + $root_x) / 2}] $spine_y]]
+      lappend halves [input_iterm $repeater]
+    }
+    set root [buffer_loads $halves $trunk_buffer ${clock_port}_trunk_root [list $root_x $spine_y]]
+
+    # Bring the port down the middle channel, with one repeater halfway
+    set port_y [dbu_to_um [[$block getDieArea] yMax]]
+    set channel_x [dict get $entry_x $clock_port]
+    buffer_loads [list [input_iterm $root]] $trunk_buffer ${clock_port}_trunk_entry \
+      [list $channel_x [expr {($port_y + $spine_y) / 2}]]
+    puts [format "%s trunk: columns %s um, spine at %.2f um, %d registers on %d taps (%s)" $clock_port \
+      [join [lmap x $columns {format %.2f $x}] " "] $spine_y [llength $registers] [llength $tap_nets] \
+      [join [lmap group $column_registers {llength $group}] " "]]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match *_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
+}
+
 # Group the free-running registers. Each group of about 150 gets a root buffer, so that the
 # builder grows a subtree under it as deep as those under the clock gates.
 set free_root_buffer BUFx12f_ASAP7_75t_L
 set free_group_size 150
-foreach clock_port {clk ring_clk} {
+foreach clock_port [expr {[info exists clock_trunk] ? {} : {clk ring_clk}}] {
   set net [[$block findBTerm $clock_port] getNet]
   set gates {}
   set free {}
@@ -297,7 +388,8 @@ foreach clock_port {clk ring_clk} {
 # Build one tree per clock. Without -no_insertion_delay the builder moves the clock gates and
 # SRAM buffers onto a separate macro tree.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+set tree_nets [expr {[llength $tap_nets] ? [list -clk_nets $tap_nets] : {}}]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers {*}$tree_nets \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
 
@@ -307,7 +399,7 @@ set_propagated_clock [all_clocks]
 if {[info exists cts_leaf_reach]} {
   set moved 0
   foreach inst [$block getInsts] {
-    if {![is_tree_cell $inst] || [dict exists $branches [$inst getName]]} continue
+    if {![string match clkbuf_* [$inst getName]]} continue
     set sinks {}
     set dummies {}
     set leaf 1
@@ -358,7 +450,8 @@ if {[info exists cts_leaf_reach]} {
 estimate_parasitics -placement
 
 # Balance the branches. Each pass adds a delay buffer ahead of every branch that is clocked
-# over half a buffer delay before the latest one at the slow corner.
+# over half a buffer delay before the latest undelayed one at the slow corner. That branch
+# is found again in each pass, since the delay buffers load the roots above it.
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20.0
 set delay_passes 0
@@ -366,6 +459,7 @@ proc balance_branches {} {
   global branches branch_offsets delay_buffer delay_step delay_passes
   set added 0
   set delayed {}
+  set ever_delayed {}
   for {set pass 1} {$pass <= 30} {incr pass} {
     sta::worst_slack_cmd max
     set means {}
@@ -374,14 +468,14 @@ proc balance_branches {} {
       set offset [expr {[dict exists $branch_offsets $name] ? [dict get $branch_offsets $name] : 0.0}]
       dict set means $name [expr {[mean_arrival $sinks $clock ss] + $offset}]
     }
-    if {$pass == 1} {
-      set targets {}
-      dict for {name branch} $branches {
-        set clock [lindex $branch 0]
-        set mean [dict get $means $name]
-        if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
-      }
-    } elseif {$delay_passes == 1} {
+    set targets {}
+    dict for {name branch} $branches {
+      if {[dict exists $ever_delayed $name]} continue
+      set clock [lindex $branch 0]
+      set mean [dict get $means $name]
+      if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
+    }
+    if {$pass > 1 && $delay_passes == 1} {
       set gain 0.0
       foreach name $delayed { set gain [expr {$gain + [dict get $means $name] - [dict get $previous $name]}] }
       set delay_step [expr {$gain / [llength $delayed]}]
@@ -392,6 +486,7 @@ proc balance_branches {} {
       lassign $branch clock root sinks
       if {[dict get $targets $clock] - [dict get $means $name] <= $delay_step / 2} continue
       lappend delayed $name
+      dict set ever_delayed $name 1
       set buffer [buffer_loads [list $root] $delay_buffer [regsub -all {\W+} $name _]_delay_$delay_passes \
         [location_of [$root getInst]]]
       dict set branches $name [list $clock [input_iterm $buffer] $sinks]
@@ -408,6 +503,27 @@ proc balance_branches {} {
   if {[llength $delayed]} { error "clock branches still unbalanced after 30 passes" }
   puts [format "Balance: %d delay buffers added (%s, %.1f ps each at ss)" $added $delay_buffer $delay_step]
 }
+# Report each branch at the slow and the fast corner, with the block's own insertion added
+proc report_branches {} {
+  global branches branch_offsets branch_offsets_ff
+  sta::worst_slack_cmd max
+  set lines {}
+  foreach corner {ss ff} {
+    set offsets [expr {$corner eq "ss" ? $branch_offsets : $branch_offsets_ff}]
+    set times {}
+    dict for {name branch} $branches {
+      lassign $branch clock root sinks
+      set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+      dict lappend times $clock [expr {[mean_arrival $sinks $clock $corner] + $offset}]
+    }
+    dict for {clock values} $times {
+      puts [format "Branches of %s at %s: %d, %.1f to %.1f ps, spread %.1f ps" $clock $corner [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+  }
+}
+
 # Balance before and after legalizing
 dict for {name branch} $branches {
   lassign $branch clock root
@@ -419,6 +535,7 @@ balance_branches
 detailed_placement
 estimate_parasitics -placement
 balance_branches
+report_branches
 
 # Mark the tree nets as clock nets, which global routing keeps on M5 and M6 above the leaves
 set clock_nets 0

@@ -3,6 +3,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/clock_trunk.tcl
 open_checkpoint $out/7_droute.odb
 if {![grt::have_routes]} { error "$out/7_droute.odb holds no global route" }
 set block [ord::get_db_block]
@@ -62,58 +63,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -start_incremental
-
-# Move each leaf clock buffer that sits far from its sinks to their middle. The tree builder
-# leaves some at their branch point, and those long leaf nets on M2 and M3 break the clock
-# slew limit at the typical corner.
-set leaf_reach 8.0
-set moved 0
-set moved_cells {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set sinks {}
-  set dummies {}
-  set leaf 1
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach iterm [[$output getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match clkload* [$load getName]]} {
-        lappend dummies $load
-      } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
-        set leaf 0
-      } else {
-        lappend sinks $load
-      }
-    }
-  }
-  if {!$leaf || ![llength $sinks]} continue
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign [$sink getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
-  lassign [$inst getLocation] buffer_x buffer_y
-  if {hypot($x - $buffer_x, $y - $buffer_y) < [um_to_dbu $leaf_reach]} continue
-  foreach cell [concat [list $inst] $dummies] {
-    $cell setPlacementStatus PLACED
-    $cell setLocation $x $y
-  }
-  lappend moved_cells {*}[concat [list $inst] $dummies]
-  incr moved
-}
-puts "Leaf clock buffers: $moved moved to the middle of their sinks"
 
 # Repair slew and load, then hold with a margin for flat timing, which reads a partition's
 # hold a few ps worse than alone
 repair_design
-set eco_hold_margin 12
+set eco_hold_margin 15
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Give each SRAM input still within 20 ps of a hold miss a buffer of its own. After the
@@ -147,9 +103,7 @@ foreach pin [lsort -unique $late_pins] {
 puts "SRAM inputs: $index of [llength $macro_inputs] within $macro_hold_margin ps of a hold miss given a buffer"
 detailed_placement
 check_placement -verbose
-foreach inst $held {
-  if {$inst ni $moved_cells} { $inst setPlacementStatus PLACED }
-}
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 
 # Reroute the changed nets globally, then every net in detail. The detailed router does not
@@ -171,7 +125,7 @@ if {!$changed} {
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+route_clock_trunk
 detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations"

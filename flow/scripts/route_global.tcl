@@ -3,6 +3,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/clock_trunk.tcl
 open_checkpoint $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints flow
@@ -123,4 +124,7 @@ if {$overflow > 0 || $setup_wns < $setup_limit} {
   write_db $out/6_groute_failed.odb
   error [format "global route: overflow %d, setup WNS %.1f ps (%.1f ps allowed)" $overflow $setup_wns $setup_limit]
 }
+
+# Keep the clock trunk on its layers and save
+route_clock_trunk
 write_db $out/6_groute.odb

@@ -1,0 +1,38 @@
+# Clock trunk routing
+
+# Route the clock trunk again on its own layers. With -clock alone the global router still
+# runs some trunk edges below them, and the detailed router follows those guides. Call this
+# after the last global route and timing estimate, because the router keeps the net list and
+# holds only the trunk routes afterwards. The trunk nets do not see the other nets' usage.
+proc route_clock_trunk {} {
+  global signal_layers clock_trunk_layers
+  set block [ord::get_db_block]
+
+  # Find the clock nets whose loads are all tree cells
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]]} { set trunk 0; break }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { set trunk 0 }
+    }
+    if {$trunk} { lappend names [$net getName] }
+  }
+  if {![llength $names]} { error "no clock trunk net found" }
+
+  # Route them alone. Their pins lie below the lowest layer, so the estimator reports
+  # missing pin routes for every one; those messages are held back.
+  set start [clock seconds]
+  suppress_message EST 26
+  set_routing_layers -signal $clock_trunk_layers -clock $clock_trunk_layers
+  set_nets_to_route $names
+  global_route
+  set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+  unsuppress_message EST 26
+  puts "Clock trunk: [llength $names] nets routed on $clock_trunk_layers in [expr {[clock seconds] - $start}] s"
+}
