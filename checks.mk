@@ -141,3 +141,44 @@ check-%-lir_pipe:
 
 check-%-lir_top:
 	@$(MAKE) --no-print-directory check-$* LEVEL=lir_top
+
+# Layout rules on the merged layout
+
+# The top's final database with the routed partition in place of the abstract of each copy.
+# The case's M3 piece is found by its position among the top's nets into partition clock pins.
+merged_inputs = TOP_CHECKPOINT=$(TOP_ROUTED) PIPE_CHECKPOINT=$(final_database_lir_pipe)
+merged_log = $(TOP_OUT)/checks/$(1).log
+merged_failures = "FAIL trunk:" "30.018 um on M3 at (151.599, 116.191)  u_pipe5_clk" "FAIL tracks:" \
+  "u_pipe5  MX 0 of 411 reserved M6 tracks on the top's" "FAIL padding:" \
+  "1 of them against a cell of the other level"
+
+# Stop on a missing database
+define check_merged_inputs
+	@for database in $(TOP_ROUTED) $(final_database_lir_pipe); do \
+	  test -f $$database || { echo "== merged: $$database is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TOP_OUT)/checks
+endef
+
+.PHONY: check-layout-rules-merged check-layout-rules-merged-bad
+
+check-layout-rules-merged:
+	$(call check_merged_inputs)
+	@echo "== merged: layout_rules on $(TOP_ROUTED) with $(final_database_lir_pipe) in every copy"
+	@$(merged_inputs) $(CHECK_OPENROAD) scripts/checks/layout_rules_merged.tcl 2>&1 \
+	  | tee $(call merged_log,layout_rules_merged) \
+	  | grep --line-buffered -v -E '^(OpenROAD|Features|This program|Components|\[INFO ORD)'; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || \
+	  { echo "== merged: layout_rules FAILED, log $(call merged_log,layout_rules_merged)"; exit 1; }
+
+check-layout-rules-merged-bad:
+	$(call check_merged_inputs)
+	@echo "== merged: layout_rules with tests/cases/merged_broken.tcl, expected to fail"
+	@$(merged_inputs) CASE=tests/cases/merged_broken.tcl $(CHECK_OPENROAD) scripts/checks/layout_rules_merged.tcl 2>&1 \
+	  | tee $(call merged_log,layout_rules_merged_bad) | grep --line-buffered -E '^(-- |Case|FAIL|Error)'; \
+	[ $${PIPESTATUS[0]} -ne 0 ] || { echo "== merged: tests/cases/merged_broken.tcl passed the check"; exit 1; }
+	@for expected in $(merged_failures); do \
+	  grep -q -F -- "$$expected" $(call merged_log,layout_rules_merged_bad) || \
+	    { echo "== merged: missing failure '$$expected', log $(call merged_log,layout_rules_merged_bad)"; exit 1; }; \
+	done
+	@echo "== merged: layout_rules failed as expected"
