@@ -96,9 +96,8 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - high
      - Partition ring ports get 6.0 ns outside with the node's registers at
        the pins, and the ring leaves the top through a top register.
-     - partition constraints; flat timing run top-final-1, whose five worst
-       setup endpoints at SS are scan-in and west port paths of ``clk``; the
-       ring hops have not been read one by one
+     - partition constraints; flat timing run top-final-1, with each ring hop
+       read one by one (see Ring hops below)
    * - R10
      - Two 84 um hash tables cannot stack in a 111 um partition, and side by
        side the outer table's 266 pins face the inner one's back.
@@ -150,3 +149,114 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - Both assertion and release pass the two-flop synchronizer, which has
        no asynchronous clear, in both clock domains.
      - top:core_reset; crossing check at sign-off
+
+Ring hops
+---------
+
+The nine hops of the control ring (R9) were read one by one on the final
+netlists of run top-final-1, at SS and FF in ``func``. Each reading is an
+``sta -threads 3`` session that sources
+``scripts/checks/flat_timing_session.tcl`` as ``make check-flat-timing`` does,
+so the partition's SPEF is read under every copy, and each hop is reported
+with ``report_checks`` from the clock pins of the sending node's ``ring_out``
+registers to the data pins of the receiving node's ``in_valid`` and
+``in_data`` registers. The table gives the worst of the 17 bits of each hop.
+Length is the top's routed wire between the two partition pins, and slew is
+the worst at the first cell of the receiving node at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 24 10 9 9 8
+
+   * - hop
+     - from, to
+     - length (um)
+     - top cells on each bit
+     - setup SS (ns)
+     - hold SS (ps)
+     - hold FF (ps)
+     - slew SS (ps)
+   * - 0
+     - ``u_root``, pipe 0
+     - 330 to 350
+     - an INVx2 or INVx3, and a BUFx2 on five bits
+     - 8.92
+     - 343
+     - 196
+     - 1,843
+   * - 1
+     - pipe 0, pipe 1
+     - 139 to 144
+     - none
+     - 9.49
+     - 235
+     - 134
+     - 362
+   * - 2
+     - pipe 1, pipe 2
+     - 139 to 141
+     - none
+     - 9.53
+     - 201
+     - 113
+     - 355
+   * - 3
+     - pipe 2, pipe 3
+     - 139 to 141
+     - none
+     - 9.52
+     - 204
+     - 97
+     - 339
+   * - 4
+     - pipe 3, pipe 4
+     - 491 to 495
+     - none
+     - 8.59
+     - 337
+     - 207
+     - 2,570
+   * - 5
+     - pipe 4, pipe 5
+     - 140 to 142
+     - none
+     - 9.50
+     - 214
+     - 133
+     - 347
+   * - 6
+     - pipe 5, pipe 6
+     - 140 to 142
+     - none
+     - 9.53
+     - 201
+     - 109
+     - 350
+   * - 7
+     - pipe 6, pipe 7
+     - 139 to 142
+     - none
+     - 9.52
+     - 193
+     - 84
+     - 346
+   * - 8
+     - pipe 7, ``ring_out`` registers
+     - 215 to 355
+     - two BUFx12 and a BUFx3 (``ring_out_valid``: AND3x1, two BUFx3
+       and a BUFx12f)
+     - 9.52
+     - 172
+     - 110
+     - 205
+
+Every hop meets setup and hold with a wide margin. The pipe 3 to pipe 4 hop,
+which R9 estimated at 12.3 ns, delivers its data 1.33 ns after the sending
+register is clocked at SS. The slew into every partition exceeds the kit's
+320 ps limit, however. Hops 1 to 7 have no repeaters at the top, so each
+partition's BUFx2 output buffer, sized for the 5 fF load of its own
+constraints, drives the whole top net, and hop 0 is driven over about 330 um by
+one inverter after the root node's register. On the pipe 3 to pipe 4 hop the slew reaches
+2.57 ns, far outside the library tables, so the delays of that hop are
+extrapolated. The top's own sign-off does not see these slews, because the
+partition's timing model gives its pins no slew or load limit.

@@ -176,12 +176,32 @@ proc check_annotation {} {
 check_annotation
 
 # Read the constraints of the mode, and those that the partitions' netlists add. With the tree
-# counted as built, the SDC's port delays count
-# from the mean register clock arrival of this layout, as at sign-off.
+# counted as built, the SDC's port delays count from the register nearest the mean clock
+# arrival of this layout.
 puts "Reading constraints/lir_top.sdc in $mode mode"
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+
+# Hide the copies' registers from all_registers while lir_top.sdc is read. The top's sign-off
+# takes that mean over the top's own registers, because the partitions are blocks there, and
+# the copies' 23,000 registers would move the port references about 16 ps later at SS.
+rename ::sta::all_registers ::sta::all_registers_of_design
+proc ::sta::all_registers {args} {
+  lmap object [all_registers_of_design {*}$args] {
+    if {[pin_scope [get_full_name $object]] ne "top"} continue
+    set object
+  }
+}
 quiet "constraints/lir_top.sdc ($mode)" {read_sdc constraints/lir_top.sdc}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_of_design ::sta::all_registers
+
+# Report the port references, and stop if one lies inside a copy
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "Port reference $clock: $pin"
+  if {[pin_scope $pin] ne "top"} { stop "port delays of $clock count from $pin, inside a copy" }
+}
 puts "Reading constraints/lir_top_flat.sdc"
 quiet "constraints/lir_top_flat.sdc" {read_sdc constraints/lir_top_flat.sdc}
 
