@@ -34,6 +34,10 @@ if {!$free_test_controls} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Limit the slew at every pin. The partitions' timing models carry no limit on their
+# pins, so without this the top's repair leaves the nets into them unrepeated.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

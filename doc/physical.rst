@@ -95,20 +95,51 @@ Each SRAM clock pin loads about 25 fF, about as much as 56 flop clock pins.
 SRAM clock pins are sinks of the register tree from the start, each behind
 its own buffer, and are balanced with the registers.
 
-Both levels build their trees with the same script. Free-running registers are
-grouped about 150 to a root buffer, and each group, clock gate, SRAM buffer and
-partition clock pin is a branch. After the tree builder has run, delay buffers
-(BUFx2, about 18 ps each at SS) go ahead of every branch that arrives early,
-until each clock's branches are within half a buffer of the latest one. At the
-top, a partition's branch counts the partition's own insertion, the middle of
-the minimum and maximum clock tree paths in its slow timing model (238.7 ps for
-``clk`` and 142.9 ps for ``ring_clk``), so that the top's registers line up
-with the partitions' registers and not with their clock pins. The tree builder
-brings the partition clock pins to about 470 ps at SS, so the top's registers
-arrive at about 716 ps and take about 550 delay buffers (run top-final-1). The top also
-moves each leaf buffer to the middle of its registers when the builder left it
-more than 8 um away, and gives registers still over 55 ps of clock slew at SS a
-leaf buffer of their own.
+Both levels build their trees with the same script. In the partition,
+free-running registers are grouped about 150 to a root buffer, and each group,
+clock gate and SRAM buffer is a branch. After the tree builder has run, leaf
+buffers left more than 8 um from the middle of their registers are moved
+there, registers still over 55 ps of clock slew at SS get a leaf buffer of
+their own, and then delay buffers (BUFx2, about 18 ps each at SS) go ahead of
+every branch that arrives early, until each clock's branches are within half a
+buffer of the latest branch that has no delay buffer. The branches are
+reported at SS and at FF.
+
+The top's clock is a designed trunk rather than the tree builder's. Each clock
+comes down the middle channel through one BUFx16f to the middle of the spine,
+and an H-tree of BUFx16f runs along the spine in segments of 70.9 um to a node
+under each of the four columns of partition clock pins. Every path from the
+port to a partition pin has the same wire length and the same cells, so the
+eight pins line up by construction. Each node drives the BUFx12f ahead of its
+two partition pins and a tap for the top's registers nearest that column, and
+the tree builder grows trees below the taps only. A tap is a branch, and a
+partition pin is a branch that counts the partition's own insertion, the
+middle of the minimum and maximum clock tree paths in its timing model at
+that corner, so that the top's registers line up with the partitions'
+registers rather than with their clock pins. The trunk nets are routed on M6
+and M7.
+
+The clock budget through the hierarchy is 100 ps of skew between any two
+registers of a domain in all nine blocks, at SS and at FF. It is spent as
+follows:
+
+=================================== =========================================
+share                               budget
+=================================== =========================================
+partition clock pins of a clock     within 10 ps of each other
+top's insertion to the pins         about 280 ps at SS, against 470 ps before
+partition's own register spread     at most 50 ps at SS
+top's branches against the pins     within 15 ps at SS and FF
+top's registers within a branch     at most 35 ps
+port registers                      at most 60 ps from their mean
+=================================== =========================================
+
+Run top-route-2 measured the trunk at global route: the eight ``clk`` pins at
+279.1 to 282.5 ps at SS and 171.8 to 174.3 ps at FF, the branches within
+11.0 ps at SS and 14.8 ps at FF at the clock tree stage, and 34 delay buffers
+where the generic tree took 550. The top's own registers spread 81 ps at SS in
+that run, because two registers sit 30 ps early and the reset synchronizer
+120 um up the middle channel 25 ps late.
 
 Back end
 --------
