@@ -10,6 +10,7 @@ LEVELS := lir_pipe lir_top
 include flow.mk
 include flow/backend.mk
 include checks.mk
+include handoff.mk
 
 all: lir_top-gds
 
@@ -36,7 +37,9 @@ SIGNOFF_CHECKS := pipe_signoff=lir_pipe-signoff \
                   slvt_bad=check-slvt-bad-lir_pipe \
                   pipe_layout_rules=check-layout-rules-lir_pipe \
                   top_layout_rules=check-layout-rules-lir_top \
-                  layout_rules_bad=check-layout-rules-bad-lir_pipe
+                  layout_rules_bad=check-layout-rules-bad-lir_pipe \
+                  merged_layout_rules=check-layout-rules-merged \
+                  merged_layout_rules_bad=check-layout-rules-merged-bad
 
 signoff: lir_top-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
@@ -75,7 +78,8 @@ CHECKS := model=model-check \
           stage_checks_bad=lir_pipe-checks-bad \
           scan_shift_bad=scan-shift-bad \
           early_pipe=early-lir_pipe \
-          early_top="early-lir_top PIPE_VIEW_STAGE=4_place"
+          early_top="early-lir_top PIPE_VIEW_STAGE=4_place" \
+          handoff_bad=handoff-bad
 
 test:
 	scripts/run_checks.sh $(CHECKS)

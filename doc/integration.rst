@@ -1,66 +1,428 @@
 Integration notes
 =================
 
-This page is for the chip integrator who places ``lir_top`` twice, once for each
-3.2 Tb/s slice. It lists what you receive, what the block expects at its
-boundary and what it leaves for chip routing. The status of each item is in the
-README.
+``lir_top`` resolves and polices the packet descriptors of one 3.2 Tb/s slice,
+and the chip holds two of them. Each is a hard block of 568.896 x 284.448 um
+with eight copies of the partition ``lir_pipe`` in two rows and the top's own
+logic in the spine between the rows. You place the two blocks, feed them
+clocks, resets, descriptors and the control ring, route results away, and
+connect their scan chains and supplies. This page gives what you need for that.
 
-Hand-off views
---------------
+Every figure names the run that made it. The current runs are pipe-final-1 for
+the partition and top-final-1 for the top (see the table of runs), and their
+figures will be replaced by those of the release run. A figure marked *est.*
+rests on the partition's abstract and timing models, as every figure of the
+top timed alone does, or on the SRAMs' timing views, which the kit gives at
+the typical corner only.
 
-``make`` builds the views from the committed sources into ``build/``:
+What you receive
+----------------
 
-============================================= =========================================
-view                                          file
-============================================= =========================================
-top netlist, routed                           ``build/lir_top/final/lir_top.v``
-top layout and parasitics                     ``build/lir_top/final/lir_top.{gds,def,spef}``
-partition netlist, layout and parasitics      ``build/lir_pipe/final/lir_pipe.{v,gds,def,spef}``
-partition abstract                            ``build/lir_pipe/views/lir_pipe.lef``
-partition timing models, one per corner       ``build/lir_pipe/views/lir_pipe_{SS,TT,FF}.lib``
-constraints                                   ``constraints/lir_top.sdc``,
-                                              ``constraints/lir_pipe.sdc``, and
-                                              ``constraints/lir_top_flat.sdc`` for flat
-                                              timing with the partition netlists
-rule scripts                                  ``flow/scripts/check_floorplan.tcl``,
-                                              ``scripts/checks/`` and the rule settings
-                                              in ``flow/``
-============================================= =========================================
+``make handoff`` collects the signed-off databases into ``build/handoff/``,
+writes the SPEF and some of the SDC files, and fails if a file is missing,
+empty, truncated or changed since sign-off judged it. ``make handoff-kept``
+does the same with the build as it stands, remaking no stage even where
+settings or scripts have changed since the build.
 
-The top's GDS holds the partition's GDS in place of its abstract. The kit ships
-no layout for its SRAM macros, so they stay empty cells in both GDS files, and
-you must merge their layouts when the memory compiler's views are available.
+================ ==============================================================
+folder           contents
+================ ==============================================================
+``gds/``         ``lir_top.gds`` with the partition's GDS in place of its
+                 abstract, and ``lir_pipe.gds``
+``netlist/``     ``lir_top.v``, with ``u_pipe0`` to ``u_pipe7`` as instances of
+                 ``lir_pipe``, and ``lir_pipe.v``
+``views/``       the partition's abstract ``lir_pipe.lef`` and its timing
+                 models ``lir_pipe_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+``spef/``        parasitics of each level at SS, TT and FF
+``sdc/``         constraints of each level by mode and corner, the
+                 partition's constraints that its timing models were written
+                 from, and the committed SDC in ``source/``
+``rules/``       the flow scripts that apply the manufacturability rules and
+                 the scripts that check them
+``MANIFEST.txt`` every file with its size, sha256 checksum, the make target
+                 that wrote it and its source
+================ ==============================================================
+
+The kit has no layout for its SRAM macros, so they are empty cells in both GDS
+files. You must merge their layouts when the memory compiler's views are
+available. The hand-off has no abstract or timing model of ``lir_top`` itself.
+You time the block from its netlist and SPEF with the partition's timing
+models, or flat with the partition's netlist and SPEF under each copy.
 
 Each timing model is written in an OpenROAD session with its corner alone, from
-the partition's constraints without a driving cell, so that the fast model
-carries fast delays only.
+the partition's final database and SPEF and from its constraints without port
+drivers, so that the fast model carries fast delays only and the top's own
+drivers are not counted twice. ``sdc/lir_pipe_views_*.sdc`` are those
+constraints.
 
-Boundary
---------
+The kit has one set of extraction rules for every corner, so the three SPEF
+files of a level hold the same parasitics, as they do in sign-off. The SDC
+files by mode and corner are those that sign-off wrote after reading the
+committed SDC on the final database, with times in ns and capacitances in fF.
+Their port delays name the register nearest the mean clock arrival with
+``-reference_pin``.
 
-Descriptors enter on the west edge and results leave on the east edge, both in
-pipe order from north to south and within the middle 20% of the edge, where
-the spine lies. Ring, clock, reset, test and scan pins are on the north edge
-above the middle channel. Nothing of the block routes across a partition, so
-keep these pins' chip routing away from the partitions' M1 to M6. Both resets are asynchronous at the pins and
-synchronized inside. ``test_mode`` bypasses the reset synchronizers and must be
-0 in functional operation. ``scan_en`` is the scan shift enable and the test
-enable of every clock gate.
+Outline and pins
+----------------
 
-Descriptor bits 49 to 21 of each pipe are reserved for other blocks and are not
-read, so their pins have no load beyond the port.
+The block's outline is 568.896 x 284.448 um. Descriptors enter on the west edge
+and results leave on the east edge, both in pipe order from north to south and
+within the middle 20% of the edge, where the spine lies. Ring, clock, reset,
+test and scan pins are on the north edge above the middle channel. Each edge
+uses two layers, which its pins take mostly in turn.
 
-Constraints at the pins are those of the specification: descriptors arrive
-480 ps after the clock edge, results must be captured 540 ps before it, and the
-ring ports have 4.0 ns outside the block. In scan shift every port has 4.0 ns.
+====== ================================= ===== ============== ================== =============
+edge   ports                             pins  layers         span (um)          closest pins
+====== ================================= ===== ============== ================== =============
+west   ``desc_valid``, ``desc_data``     776   M4, M6         y 113.820-170.640  M4 0.144 um,
+                                                                                 M6 0.064 um
+east   ``res_valid``, ``res_data``       520   M4, M6         y 113.820-170.640  M4 0.192 um,
+                                                                                 M6 0.128 um
+north  clocks, resets, ring, test, scan  148   M5, M7         x 280.236-289.744  M5 0.096 um,
+                                                                                 M7 0.064 um
+====== ================================= ===== ============== ================== =============
 
-Manufacturability
------------------
+The figures are from the DEF of run top-final-1. Along the north edge, from
+west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``, ``ring_clk``, ``ring_rst_n``, then the ring input and
+the ring output.
+
+Chip routing may cross the block only on its reserved M6 and M7 tracks (see
+below). Both resets are asynchronous at
+the pins and synchronized inside. Descriptor bits 49 to 21 of each pipe are
+reserved for other blocks and are not read, so their pins have no load beyond
+the port.
+
+The partition's abstract is 131.058 x 104.992 um. All 215 of its signal pins
+are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
+58.140 um, results from 73.068 to 128.556 um, and the clock, reset, ring, test
+and scan pins between them. Its supply pins are 19 VDD and 19 VSS straps on M6.
+The abstract blocks M1 to M6 over the whole outline. The copies stand as
+follows (run top-final-1):
+
+============================== =========== ===========
+copies                         origin y    orientation
+============================== =========== ===========
+``u_pipe0`` to ``u_pipe3``     173.312 um  R0
+``u_pipe4`` to ``u_pipe7``     6.144 um    MX
+============================== =========== ===========
+
+Both rows have their origins at x = 6.912, 148.608, 290.304 and 432.000 um, so
+every partition's pin edge faces the spine.
+
+Clocks
+------
+
+``clk`` (1.2 ns) and ``ring_clk`` (10 ns) enter on the north edge over the
+middle channel and run down it to the spine. In run top-final-1 the top builds
+one tree for each clock to its own registers and to the eight partition clock
+pins, and balances its registers against the partitions' registers at SS,
+using the middle of each partition's minimum and maximum clock tree path at
+that corner.
+
+Insertion of ``clk``, on the rising edge:
+
+====== ======================== ===================== ==========================
+corner partition, model min/max top registers, mean   all registers, flat, late
+====== ======================== ===================== ==========================
+SS     203.8 / 273.3 ps         639.0 ps *est.*       647.0 to 767.2 ps
+TT     152.5 / 212.6 ps         469.0 ps *est.*       not run
+FF     122.8 / 178.2 ps         371.1 ps *est.*       370.7 to 495.3 ps
+====== ======================== ===================== ==========================
+
+Insertion of ``ring_clk``:
+
+====== ======================== ===================== ==========================
+corner partition, model min/max top registers, mean   all registers, flat, late
+====== ======================== ===================== ==========================
+SS     123.7 / 162.3 ps         432.1 ps *est.*       451.0 to 521.8 ps
+TT     93.5 / 128.4 ps          317.6 ps *est.*       not run
+FF     76.2 / 109.3 ps          252.7 ps *est.*       262.4 to 328.0 ps
+====== ======================== ===================== ==========================
+
+The partition columns are the minimum and maximum clock tree paths of the
+timing models of run pipe-final-1, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-1, as the mean arrival at the
+top's own registers, which the port budgets below count from. The flat
+columns are from ``make check-skew`` on run top-final-1: the late arrival, with
+its 5% derate, at every register and SRAM clock pin of the top and of the
+eight copies. The spread of ``clk`` over the block is 120.3 ps at SS and 124.6
+ps at FF, above the 100 ps budget (see open items).
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock arrival
+at the block's own registers, so your clock tree must take the block's ``clk``
+and ``ring_clk`` pins as sinks with the insertion given above. The constraints put a BUFx2 driver on every input
+and a 5 fF load on every output. Every minimum delay is 0, so each port also
+keeps its hold check.
+
+=================================== ============ ================== ==============
+ports                               clock        ``func``           ``shift``
+=================================== ============ ================== ==============
+``desc_valid``, ``desc_data``       ``clk``      480 ps in          4.0 ns
+``res_valid``, ``res_data``         ``clk``      540 ps out         4.0 ns
+``ring_in_*``, ``ring_out_*``       ``ring_clk`` 4.0 ns             4.0 ns
+core scan chains                    ``clk``      480 ps in,         4.0 ns
+                                                 540 ps out
+ring scan chains                    ``ring_clk`` 4.0 ns             4.0 ns
+``rst_n``, ``ring_rst_n``           own clock    0, and 1.2 ns to   4.0 ns, and
+                                                 the first          5.2 ns to the
+                                                 synchronizer stage first stage
+``test_mode``, ``scan_en``          static       0                  1
+=================================== ============ ================== ==============
+
+The ring scan chains are 6p + 5 for each pipe p and the top's chain 53. In
+``shift`` both clocks run at 10 ns. The partition's own budgets, which the top
+meets inside the block, are 700 ps on its core clock ports and 6.0 ns on its
+ring ports, and 4.0 ns on its scan ports in ``shift``. The top keeps its own
+paths to and from the partition pins within 600 ps, which leaves 100 ps for
+skew and derate.
+
+Resets
+------
+
+Each clock has its own reset pin, active low. The top passes each through a
+two-flop synchronizer of its own clock and a distribution register, so both
+assertion and release are synchronous. ``test_mode`` passes the pin around the
+synchronizer. No memory is cleared by reset.
+
+================================ ================================= ================================
+                                 core reset alone (``rst_n``)      ring reset alone (``ring_rst_n``)
+================================ ================================= ================================
+first use after release          a descriptor sampled at edge       after an idle word, each node
+                                 k + 3 when ``rst_n`` is first      takes the next frame
+                                 sampled high at edge k
+descriptors                      ignored, with no result            keep flowing
+``res_valid``, ``res_data``      results of descriptors sampled     keep flowing
+                                 up to edge j - 10 still leave,
+                                 where j is the first edge with
+                                 ``rst_n`` low, then
+                                 ``res_valid`` stays low until the
+                                 first result after reset
+ring ports                       keep running, and the core takes   outputs cleared, so
+                                 no operation while in reset        ``ring_out_valid`` is low
+operation in the core            answered not ready (status 2);     completed, its answer lost
+                                 it may or may not have taken
+                                 effect and is never run again
+state cleared                    written bits, tick counts, time    nodes, their buffers and the
+                                 base, counters and port defaults;  ring outputs
+                                 the tick period returns to 833
+================================ ================================= ================================
+
+Scan
+----
+
+``test_mode`` must be 0 in functional operation and 1 in scan test.
+``scan_en`` is the shift enable and the test enable of every clock gate. In
+shift both are held at 1, and each chain shifts on its own clock at 10 ns.
+Every flop is a scan flop except the synchronizer stages and the reset
+synchronizers. The kit's scan flop has only an inverted output, so a chain
+returns its input after as many cycles as it has flops, inverted when that
+number is odd.
+
+===================== ============ ============================= ========================
+``scan_in[n]``,       clock        chain                         flops
+``scan_out[n]``
+===================== ============ ============================= ========================
+6p to 6p + 4          ``clk``      chains 0 to 4 of pipe p       576, 577, 576, 577, 577
+6p + 5                ``ring_clk`` chain 5 of pipe p             724
+48 to 52              ``clk``      the top's own                 627, 627, 627, 627, 628
+53                    ``ring_clk`` the top's own                 579
+===================== ============ ============================= ========================
+
+Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-1 and
+top-final-1, and ``make scan-shift`` shifts through all 54 chains of the routed
+netlists on those lengths. Only ``func`` and ``shift`` are signed off. Capture,
+with ``test_mode`` high and ``scan_en`` low, is not timed.
+
+Reserved tracks
+---------------
 
 Every fourth M6 and M7 track is kept free of signal and clock wiring for chip
-routing. The reserved M6 tracks of the partitions fall on the top's in both the
-R0 and MX rows, so they run through the block unbroken. Clock wiring above the
-last buffer level uses M6 and M7 at the top and M5 and M6 inside partitions.
-The block's supply straps are on M8 and M9. Feed it from bumps on a 50 um pitch
-for each rail.
+routing. The block's supply straps may cover some of them.
+
+===== =========== ============ ============== ===================== =========================
+layer direction   track pitch  first track    reserved tracks       kept by
+===== =========== ============ ============== ===================== =========================
+M6    horizontal  0.064 um     0.016 um       0.016 + 0.256 n um    the top and each copy
+M7    vertical    0.064 um     0.016 um       0.016 + 0.256 n um    the top (the partition
+                                                                    has no M7)
+===== =========== ============ ============== ===================== =========================
+
+Run top-final-1 found no wire on any of the top's 1,112 reserved M6 and 2,223
+reserved M7 tracks, and run pipe-final-1 none on the partition's 411.
+
+Inside the block the partitions keep the top's grid. A partition's reserved M6
+tracks lie at 0.016 + 0.256 m um from its lower edge. In R0 they fall on the
+top's when the origin's y is a multiple of 0.256 um (``origin_step_y``). In MX
+a local y maps to origin + height - y, and the partition's height, 104.992 um,
+is 0.032 um above a multiple of 0.256 um, so the same origins serve both rows.
+The columns step by 1.728 um (``origin_step_x``), a multiple of the M5 and M7
+pitches and of the placement site.
+
+The block's height, 284.448 um, is also 0.032 um above a multiple of 0.256 um.
+On a chip whose M6 and M7 tracks follow the kit's grid from the chip's origin,
+the block's reserved tracks fall on the chip's when you place it in R0 or MX
+with both coordinates of its origin on multiples of 0.256 um. Its width,
+568.896 um, is 0.064 um above a multiple of 0.256 um, so in MY or R180 the
+origin's x must be 0.224 um above a multiple of 0.256 um.
+
+Power
+-----
+
+The block's supply pins are on M9: 105 straps of VDD and 105 of VSS, each 1.6
+um wide, running north to south from y = 5.931 to 278.379 um at a pitch of 5.4
+um, with each VDD strap 2.0 um east of a VSS strap. Feed each rail from bumps
+on a 50 um pitch. Inside, the top's M8 and M9 straps reach the partitions' M6
+pins and the top's own M5 and M6 grid in the spine through via stacks.
+
+The static drop is limited to 3% of the supply for each rail, shared as 1%
+inside a partition and 2% at the top, because the drops of the two levels add.
+Both sign-off runs solve it at TT with ideal supplies at the level's own pins
+(the partition's M6 pins, the top's M9 pins).
+
+===== ========================= ========================= =============== ========================
+rail  partition, 1% share       top, 2% share             used of 3%      run
+===== ========================= ========================= =============== ========================
+VDD   0.578% (4.04 mV) *est.*   0.419% (2.93 mV) *est.*   0.997% *est.*   pipe-final-1,
+                                                                          top-final-1 sign-off
+VSS   0.586% (4.10 mV) *est.*   0.448% (3.13 mV) *est.*   1.034% *est.*   pipe-final-1,
+                                                                          top-final-1 sign-off
+===== ========================= ========================= =============== ========================
+
+The partition's figure rests on its sign-off power of 39.4 mW at TT, of which
+sign-off gives 33.8 mW to the SRAMs. The top's figure counts only the top's own
+12.5 mW, not the 315 mW of the eight partitions that pass through its M8 and
+M9 straps, so the top's share and the sum are lower bounds (see open items).
+
+Layers
+------
+
+========== ====================== ==================== ========================= ======================
+level      signal and clock       clock above the      supplies                  pins
+           wiring                 last buffer level
+========== ====================== ==================== ========================= ======================
+partition  M2 to M6               M5 and M6            M1 and M2 rails, M5 and   signals M5, supplies
+                                                       M6 straps                 M6
+top        M2 to M7               M6 and M7            M5 and M6 in the spine,   signals M4 to M7,
+                                                       M8 and M9 straps          supplies M9
+========== ====================== ==================== ========================= ======================
+
+Routing starts at M2, and M1 holds the cells and short pieces of pin access.
+The clock rule is not yet met at either level (see open items).
+
+Manufacturability rules
+-----------------------
+
+The flow applies three rules to the kit at run time:
+
+* clock wiring above the last buffer level only on M5 and M6 in partitions,
+  M6 and M7 at the top;
+* one placement site of padding beside every clock gate and every instance
+  with six or more signal pins, outside the utilization count;
+* every fourth M6 and M7 track kept free of signal and clock wiring for chip
+  routing, as above.
+
+The hand-off's ``rules/`` folder holds the scripts that apply them and those
+that check them, and the hand-off's ``README.txt`` gives the commands. From the repository,
+``make check-layout-rules-lir_pipe`` and ``make check-layout-rules-lir_top``
+check each level's final database. Run pipe-final-1 keeps the padding beside
+all 466 padded cells of the partition and run top-final-1 beside all 477 of
+the top.
+
+Open items
+----------
+
+The partition's sign-off run is OPEN, with hold its only miss, and the top's
+fails. The items down to the routed ECO are those of ``signoff/pending`` and
+the open items of the Kingussie-LIR overview. The last four were found in
+preparing the hand-off.
+
+============================== ============================================= ===================
+item                           figure                                        run
+============================== ============================================= ===================
+hold in the partition          -11.8 ps at FF on 33 scan-in endpoints,       pipe-final-1
+                               -5.6 ps at TT on 2
+hold at the top                -22.8 ps at FF on 76 endpoints into the       top-final-1
+                               partitions' inputs *est.*
+output setup at the top        -5.1 ps at SS on 2 scan outputs               top-final-1
+                               (``u_pipe7/scan_out[0]`` to
+                               ``scan_out[42]``) *est.*
+input slew at the top          243 pins over 0.32 ns, worst 0.945 ns, on     top-final-1
+                               nets round the partitions
+port register clocking         ``core_reset_n_reg`` 82.0 ps from the port    top-final-1
+                               registers' mean at SS, limit 60 ps
+flat timing                    ``func`` setup -89.7 ps at SS on partition    top-final-1
+                               scan-in pins, hold -32.2 ps at FF in
+                               ``func`` (TNS -2,450 ps) and ``shift`` (TNS
+                               -289 ps), from ``make check-flat-timing``
+skew through the hierarchy     ``clk`` 120.3 ps at SS and 124.6 ps at FF     top-final-1
+                               against 100 ps, from ``make check-skew``
+clock trunk layers             partition 240 pieces over 1 um below M5,      pipe-final-1,
+                               longest 29.1 um; top 267 below M6, longest    top-final-1
+                               92.4 um
+clock insertion at the top     639.0 ps at SS at the top's registers,        top-final-1
+                               because the tree builder brings the
+                               partition clock pins to about 470 ps *est.*
+top's own logic                34% above its planned size, mostly the 24     top-final-1
+                               counter pairs
+no routed ECO at the top       laid out against the views of the             top-final-1
+                               partition's first ECO round, signed off
+                               against those of the second
+IR drop at the top             with the partitions' power, not run on the    top-final-1
+                               routed top (``make lir_top-ir`` solves it
+                               at placement)
+SRAM layouts and views         empty cells in the GDS, timing views at TT    all
+                               only
+partition timing models        up to 69 ps more setup slack at SS and 9.4    pipe-final-1,
+                               ps more hold slack at FF than flat timing     top-final-1
+                               (see below)
+capture timing                 not a sign-off mode                           all
+============================== ============================================= ===================
+
+Timing model against flat timing
+--------------------------------
+
+The top's sign-off times each partition by its timing model. ``make
+handoff-interfaces`` times the paths through the partition pins of each
+interface both ways in ``func``: through the models, as sign-off does, and flat,
+with the partition's netlist and SPEF under each copy. The flat session takes
+its port delays from the same reference register as the top's sign-off. Each
+figure is the worst slack over the paths through the interface's pins in all
+eight copies, from the databases of runs pipe-final-1 and top-final-1. With
+that reference the flat scan miss at SS is 73.9 ps, against the 89.7 ps that
+``make check-flat-timing`` gave on run top-final-1, whose port delays counted
+from the mean over the copies' registers as well.
+
+Setup:
+
+================================== =========== =========== =========== ===========
+interface                          model SS    flat SS     model FF    flat FF
+================================== =========== =========== =========== ===========
+descriptors into the partitions    +587.6 ps   +542.8 ps   +830.7 ps   +765.4 ps
+results out of the partitions      +479.5 ps   +475.4 ps   +680.8 ps   +677.8 ps
+time base and resets into them     +156.5 ps   +110.7 ps   +520.9 ps   +494.7 ps
+ring between nodes                 +8,837.9 ps +8,593.1 ps +9,061.5 ps +8,848.9 ps
+scan into and out of them          -5.1 ps     -73.9 ps    +171.7 ps   +129.0 ps
+================================== =========== =========== =========== ===========
+
+Hold:
+
+================================== =========== =========== =========== ===========
+interface                          model SS    flat SS     model FF    flat FF
+================================== =========== =========== =========== ===========
+descriptors into the partitions    +54.1 ps    +37.5 ps    -22.8 ps    -32.2 ps
+results out of the partitions      +14.1 ps    +0.6 ps     +1.2 ps     -5.7 ps
+time base and resets into them     +84.7 ps    +89.2 ps    -1.0 ps     +2.1 ps
+ring between nodes                 +179.5 ps   +171.6 ps   +84.1 ps    +84.3 ps
+scan into and out of them          +113.7 ps   +133.6 ps   +53.0 ps    +63.5 ps
+================================== =========== =========== =========== ===========
+
+The models are optimistic on most interfaces. At SS they give 45 ps more setup
+slack than flat timing on descriptors, 46 ps more on the time base and resets,
+and 69 ps more on scan, where flat timing misses by 73.9 ps. At FF they give
+9.4 ps more hold slack on descriptors and 6.9 ps more on results, so flat
+timing misses hold on results where the models pass. Until the models follow
+the netlist more closely, judge the block's interfaces by flat timing.

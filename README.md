@@ -117,7 +117,7 @@ Each is in `signoff/pending` with its figure and cause.
 - Setup in flat timing on partition scan-in pins in `func` mode, and two scan outputs of the top 5.1 ps short at SS.
 - Input slew over 0.32 ns on 243 pins of the top, on nets that run round the partitions, and one port register of the top 82 ps from the port registers' mean clock arrival.
 - Skew through the hierarchy on `clk`: 120.3 ps at SS against 100 ps.
-- Clock trunk wiring below the permitted layers at both levels.
+- Clock trunk wiring below the permitted layers at both levels, and on the merged layout also on the top's nets into the partition clock pins.
 - The top's clock insertion is about 716 ps at SS, because the tree builder brings the partition clock pins to about 470 ps; a trunk of its own to the partition pins would shorten it.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 - The top has no routed ECO stage, and it was laid out against the views of the partition's first ECO round; sign-off reads those of the second.
@@ -135,5 +135,39 @@ fail on a broken input from `tests/cases/`.
 | partition utilization at start, top channels | `make check-utilization-lir_pipe`, `-lir_top` | the partition's floorplan, the top's final database |
 | SLVT share | `make check-slvt-lir_pipe`, `-lir_top` | each final database |
 | clock trunk layers, reserved tracks, padding | `make check-layout-rules-lir_pipe`, `-lir_top` | each final database |
+| the same rules on the merged layout | `make check-layout-rules-merged` | the top's final database with the partition's final database in place of each of the eight copies |
 | no control output unknown after reset | `make x-check` | the RTL, four-state in Icarus |
 | scan shift through every chain | `make scan-shift` | both routed netlists with the kit's cell models |
+
+### Layout rules on the merged layout
+
+The merged check reads the partition once and maps its wiring and cells
+through each copy's orientation and origin, so every rule is checked in the
+top's coordinates against the top's track grid. The top's clock tree is
+walked on through the partition clock pins, whose nets inside are trunk nets.
+A top net that feeds only such pins is therefore trunk wiring and must keep
+to M6 and M7, although the top's own check counts it as a leaf net. Padding
+is measured between the cells of both levels, so a top cell beside a padded
+cell of a copy counts too. The check takes about a minute with 2 threads and
+writes its log to `build/lir_top/checks/layout_rules_merged.log`.
+
+These figures were measured on the top of run top-final-1 with the partition
+of run pipe-final-1. Every copy gives the same counts.
+
+| rule | each copy | top's own wiring and cells | merged layout |
+|---|---|---|---|
+| clock trunk pieces over 1 um off the permitted layers | 240 off M5 and M6, longest 29.074 um on M3 | 286 off M6 and M7, longest 92.398 um on M4 | **2,206, FAIL** |
+| reserved tracks | all 411 reserved M6 tracks on the top's, 2,647 M6 shapes, none on a reserved track | 4,693 M6 and 1,035 M7 shapes, none on a reserved track | 25,869 M6 and 1,035 M7 shapes against 1,112 M6 and 2,223 M7 reserved tracks, none on one, pass |
+| padding | 466 padded cells, no side closer than one site | 477 padded cells, no side closer than one site | 4,205 padded cells, none closer than one site, pass |
+
+The trunk rule fails at both levels (pending items `pipe_clock_trunk_layers`
+and `top_clock_trunk_layers`), so the merged check fails too until they are
+fixed. The top has 19 more pieces here than in its own check (267). They lie
+on the 16 nets from the top's BUFx12f port buffers to the partitions' `clk`
+and `ring_clk` pins, which are on M5, and run 1.0 to 2.4 um on M3 and M5. They
+are not yet in `signoff/pending`.
+
+The failing case `tests/cases/merged_broken.tcl` moves `u_pipe5` up by one M6
+pitch (0.064 um), runs 30 um of M3 on the top net into its `clk` pin, and
+slides a top buffer against a clock gate of `u_pipe2`. You can run it with
+`make check-layout-rules-merged-bad`, which must see all three rules fail.
