@@ -84,16 +84,18 @@ CHECKS := model=model-check \
 test:
 	scripts/run_checks.sh $(CHECKS)
 
-# Layout pictures for runs/, drawn by KLayout from DEF
-picture = @mkdir -p build/pictures; \
-	CHECKPOINT=$(1) DEF=build/pictures/$(notdir $(basename $(1))).def openroad -no_init -exit scripts/write_def.tcl > /dev/null; \
+# Layout pictures for runs/, drawn by KLayout from DEF. The top's pictures show the partition's
+# routed layout in every copy in place of its abstract, with the top's clock trunk.
+picture = @mkdir -p build/pictures && \
+	CHECKPOINT=$(1) DEF=build/pictures/$(notdir $(basename $(1))).def openroad -threads 1 -no_init -exit scripts/write_def.tcl > /dev/null && \
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(CURDIR)/build/pictures/$(notdir $(basename $(1))).def -rd out_file=$(2) \
 	  -rd extra_lefs="$(CURDIR)/build/lir_pipe/views/lir_pipe.lef" $(3) -r scripts/layout_picture.py
+top_picture = -rd block_defs="$(CURDIR)/build/lir_pipe/final/lir_pipe.def" -rd trunk_nets="(ring_)?clk(_trunk_.*)?"
 
 pictures: build/lir_pipe/final/lir_pipe.odb build/lir_top/final/lir_top.odb
 	$(call picture,build/lir_pipe/final/lir_pipe.odb,runs/lir_pipe_final.png)
-	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_final.png,-rd hide="M1 M2 V1 M8 M9 V7 V8")
-	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_small.png,-rd hide="M1 M2 V1 M8 M9 V7 V8" -rd size="480x260")
+	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_final.png,$(top_picture) -rd size="1000x520")
+	$(call picture,build/lir_top/final/lir_top.odb,runs/lir_top_small.png,$(top_picture) -rd size="480x260")
 
 clean:
 	rm -rf build/lir_pipe build/lir_top build/signoff build/checks
