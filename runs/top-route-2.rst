@@ -4,8 +4,11 @@ top-route-2: the top's clock as an H-tree, to global route
 The clock tree and global route of the top were run again on the placement of
 top-final-1 and the partition views of pipe-final-1, with the top's clock built
 as a designed trunk (flow/scripts/cts.tcl, settings ``clock_trunk`` in
-flow/lir_top.tcl). The run decided the top's clock structure and did not go on
-to detailed routing.
+flow/lir_top.tcl). The run decided the top's clock structure. It was then taken on
+through detailed routing and the final stage on 6 and 4 threads, without a
+routed ECO and without a sign-off run, to judge the trunk once routed; its
+layout rests on the partition views of pipe-final-1, and its flat timing and
+skew were read with the partition of pipe-final-2 under each copy.
 
 Cause. In top-final-1 the tree builder brought the partition clock pins to
 about 470 ps at SS, and the top's registers were then held back to the
@@ -76,3 +79,41 @@ the clock tree stage were paths from input ports (-78.6 ps at FF into
 counts from the port registers' mean clock arrival, so an input register
 clocked after the mean needs delay. The share of the 1,520 hold buffers on
 such paths was not counted.
+
+Detailed route and final stage. 7,259 s of detailed route on 6 threads, from 10,360 markers after
+the first pass to none::
+
+    Reserved tracks: 4429 M6 wire shapes, none on the 1112 reserved tracks
+    Reserved tracks: 1349 M7 wire shapes, none on the 2223 reserved tracks
+    Clock trunk: 135 nets, wiring M1 15.9 um M2 81.7 um M3 147.1 um M4 151.5 um M5 144.5 um M6 3357.0 um M7 2136.9 um
+    8_final at ss: setup WNS 2.0 ps, TNS 0.0 ps; hold WNS 20.5 ps, TNS 0.0 ps
+    8_final at ff: setup WNS 194.0 ps, TNS 0.0 ps; hold WNS 4.4 ps, TNS 0.0 ps
+
+The project's checks on that database (``make check-layout-rules``,
+``check-skew`` and ``check-flat-timing`` with ``TOP_OUT`` set to the run's
+folder):
+
+====================================== ================== ==================
+figure                                  top-final-1        top-route-2
+====================================== ================== ==================
+setup WNS at SS, flow's final report    -5.6 ps            +2.0 ps
+hold WNS at FF, flow's final report     -22.8 ps           +4.4 ps
+trunk pieces over 1 um below M6         267, longest 92.4  34, longest 4.3 um
+skew through the hierarchy, clk, SS     120.3 ps           85.4 ps, pass
+skew through the hierarchy, clk, FF     124.6 ps           65.1 ps, pass
+skew, ring_clk, SS and FF               70.8 and 65.5 ps   45.5 and 34.7 ps
+flat timing, func at SS                 setup -89.7 ps     setup -53.2 ps
+flat timing, func at FF                 hold -32.2 ps      pass, hold +4.4 ps
+flat timing, shift at SS                pass               pass
+====================================== ================== ==================
+
+The top-final-1 flat figures were read with the flat session of that time,
+which took the port references from the copies' registers too (16 ps worse on
+input paths). The flat setup misses at SS are the scan-in paths from the top's
+scan ports into the partitions, whose nets this layout still drives without a
+slew limit at the partition pins; the slew limit on every pin came into the
+constraints after this run's global route. The skew on ``clk`` is set by the
+top's two early registers (432.1 ps) and its reset synchronizer (517.5 ps);
+each partition's registers span 28.5 ps, and all eight copies 467.6 to
+504.7 ps. The top's trunk pieces below M6 are on the tree builder's nets under
+the taps, at most 4.3 um.

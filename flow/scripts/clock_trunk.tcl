@@ -4,6 +4,8 @@
 # runs some trunk edges below them, and the detailed router follows those guides. Call this
 # after the last global route and timing estimate, because the router keeps the net list and
 # holds only the trunk routes afterwards. The trunk nets do not see the other nets' usage.
+# Where the trunk layers alone overflow, the overflow is reported and left to the detailed
+# router rather than stopping the stage.
 proc route_clock_trunk {} {
   global signal_layers clock_trunk_layers
   set block [ord::get_db_block]
@@ -31,8 +33,13 @@ proc route_clock_trunk {} {
   suppress_message EST 26
   set_routing_layers -signal $clock_trunk_layers -clock $clock_trunk_layers
   set_nets_to_route $names
-  global_route
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose
+  set log [utl::teeStringEnd]
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
   unsuppress_message EST 26
-  puts "Clock trunk: [llength $names] nets routed on $clock_trunk_layers in [expr {[clock seconds] - $start}] s"
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "the clock trunk route printed no congestion total"
+  }
+  puts "Clock trunk: [llength $names] nets routed on $clock_trunk_layers in [expr {[clock seconds] - $start}] s, overflow $overflow"
 }
