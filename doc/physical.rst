@@ -149,14 +149,17 @@ Both levels run the same stages after placement, each saved as a database:
 ========== ==================================================================
 stage      what it does
 ========== ==================================================================
-5_cts      clock tree, branch balancing, setup and hold repair (10 ps margin)
+5_cts      clock tree (the top's trunk first), leaf buffers moved next to
+           their registers, branch balancing, setup and hold repair (10 ps
+           margin)
 6_groute   reserved M6 and M7 tracks blocked, global route with no overflow
-           allowed, repair, and a stop unless setup is within 10 ps
+           allowed, repair, a stop unless setup is within 10 ps, then the
+           clock trunk nets routed again on the trunk layers alone
 7_droute   detailed route, which must end with no violation
 7_eco      partition only: routed ECO from extracted parasitics at SS, TT and
-           FF, with leaf clock buffers moved next to their registers, slew
-           repair, hold repair to 12 ps, a buffer for each SRAM input within
-           20 ps of a hold miss, then a new detailed route
+           FF, with slew repair, hold repair to 15 ps, a buffer for each SRAM
+           input within 20 ps of a hold miss, then a new detailed route with
+           the trunk nets routed again first
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -166,10 +169,20 @@ stage      what it does
 The top has no ECO stage yet, and its final stage reads the detailed route.
 The ECO routes every net again in detail. Kept wires made the detailed router
 pile up several hundred thousand markers in its first pass, while a full route
-from the ECO's global guides takes about 50 minutes on 10 threads for the
-partition. The ECO writes its database before extraction, because extraction
-drops the router's patches, and a database written after it breaks the minimum
-area rule in thousands of places.
+from the ECO's global guides takes about 100 minutes on 8 threads for the
+partition (run pipe-final-2). Its reroute gave back 7 to 9 ps of the hold
+margin at FF in that run, and one pin ended 3 ps over the slew limit after it.
+The ECO writes its database before extraction, because extraction drops the
+router's patches, and a database written after it breaks the minimum area rule
+in thousands of places.
+
+The global router keeps some clock trunk segments below the trunk layers even
+with a clock layer range, and the detailed router follows its guides. Routing
+the trunk nets again on the trunk layers alone, after the last full global
+route, took the partition from 240 trunk pieces over 1 um below M5 to 31
+(runs pipe-final-1 and pipe-final-2). Those nets are routed without seeing the
+other nets' usage, so any overflow of that route is reported and left to the
+detailed router; run top-final-2 of the top reported an overflow of 3.
 
 The partition's views are written from its final database and SPEF: the
 abstract, and one timing model per corner, each in an OpenROAD session with
