@@ -117,7 +117,7 @@ Each miss is in `signoff/pending` with its figure and cause.
 - The top has no sign-off run on the H-tree, and no routed ECO stage; the top of run top-route-2 was laid out on the partition views of pipe-final-1.
 - Flat setup at SS in `func` on the partitions' scan-in pins, driven by top nets with up to 1 ns of slew at the partition pins. The partitions' timing models carry no slew limit; the top's constraints now set one on every pin, which top-route-2 did not yet have.
 - Clock trunk pieces below the permitted layers: 31 in the partition and 34 at the top, at most 9.0 um, and on the merged layout also the top's short nets into the partition clock pins, which are on M5.
-- The top's IR drop of top-final-1 counts the partitions' copies at 0 mW: sign-off takes a copy's power from the partition's own run on the same GDS, and there was none then. With pipe-final-2 judged on its GDS, the top's next sign-off counts each copy at that run's 39.4 mW; the top's own IR report (`make lir_top-ir`) has not been run on a routed top.
+- The top's IR drop of top-final-1 counts the partitions' copies at 0 mW: sign-off found no run of the partition on the GDS inside the top, and noted that the partition's power was then only what its Liberty states, which is nothing. 'signoff help levels' says a copy counts with its own run's power, and pipe-final-2 has judged the GDS that the next top contains, but a top sign-off with it has not run yet; nor has the top's own IR report (`make lir_top-ir`) on a routed top.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 
 ## Checks that the project runs itself
