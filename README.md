@@ -21,11 +21,13 @@ wiring on M6 and M7 red (`runs/lir_top_final.png` in full,
 
 The design is **not signed off**. The partition's latest run (pipe-final-2)
 passes every sign-off check but one slew pin, 3 ps over its limit, and is
-SIGNOFF OPEN. The top's clock is now a designed H-tree along the spine (run
-top-route-2, routed on the partition views of pipe-final-1): skew through the
-hierarchy passes at SS and FF, and flat hold at FF passes, where top-final-1
-failed both. The top has not had a sign-off run on the H-tree yet. The figures
-below come from commit 58203a2 and the runs named; records are in `runs/`.
+SIGNOFF OPEN. The top's clock is now a designed H-tree along the spine, and
+the top of run top-final-2, built on the views of pipe-final-2, passes hold,
+clocks, power and IR drop at sign-off, skew through the hierarchy and three of
+the four flat sessions; it fails slew on 255 pins, 232 of them behind one tie
+cell, and one scan output misses setup by 8.2 ps. The figures below come from
+the runs named, built from commit 58203a2 (top-final-2 with the trunk route
+change of that commit); records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,21 +39,22 @@ below come from commit 58203a2 and the runs named; records are in `runs/`.
 | coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*`, in CI |
 | cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-final-2 |
 | cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-final-1 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-2, top-final-1 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-2, top-final-2 |
 | setup at SS, partition | slack 0 or better at sign-off | +11.9 ps | pipe-final-2 sign-off |
 | hold at TT and FF, partition | slack 0 or better | +6.0 ps at FF, +11.5 ps at TT | pipe-final-2 sign-off |
 | slew, partition | at most 0.32 ns at SS | **one pin at 0.3231 ns** | pipe-final-2 sign-off |
-| setup and hold, top | slack 0 or better | flow's final report on the H-tree: setup +2.0 ps at SS, hold +4.4 ps at FF; no sign-off run yet | top-route-2 |
-| clock slew | at most 60 ps at TT | partition 34.1 ps; top 45.4 ps | pipe-final-2, top-final-1 sign-off |
-| SLVT share | at most 25% of cells | partition 3.93% of 26,228 cells | `make check-slvt-lir_pipe`, pipe-final-2 |
+| setup and hold, top | slack 0 or better | hold passes at every corner; setup passes but **-8.2 ps on 2 endpoints into scan_out[45]** | top-final-2 sign-off |
+| slew, top | at most 0.32 ns at SS | **255 pins over, worst 1.457 ns; 232 are partition inputs on one tie cell** | top-final-2 sign-off |
+| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | pass at both levels; partition clock slew 34.1 ps | pipe-final-2, top-final-2 sign-off |
+| SLVT share | at most 25% of cells | partition 3.93% of 26,228 cells, top 0.86% of 25,839 | `make check-slvt-lir_*`, pipe-final-2, top-final-2 |
 | partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, pipe-final-2 |
-| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, top-final-1 |
-| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 85.4 ps at SS and 65.1 ps at FF; `ring_clk` 45.5 and 34.7 ps | `make check-skew` on top-route-2 with pipe-final-2 |
-| flat timing, both corners and modes | slack 0 or better | **`func` at SS: setup -53.2 ps on partition scan-in pins**; `func` at FF and `shift` at SS pass | `make check-flat-timing` on top-route-2 with pipe-final-2 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 31 pieces over 1 um below M5, longest 9.0 um; top 34 below M6, longest 4.3 um** | `make check-layout-rules-*`, pipe-final-2, top-route-2 |
-| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | pipe-final-2, top-route-2, merged check on top-final-1 |
-| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition and 477 of the top | pipe-final-2, top-route-2 |
-| static IR drop | 1% partition, 2% top | partition 0.587% at 39.4 mW; top 0.419% VDD, 0.448% VSS, with the partitions' power left out (see open items) | pipe-final-2, top-final-1 sign-off |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, top-final-2 |
+| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 85.0 ps at SS and 62.3 ps at FF; `ring_clk` 55.0 and 35.8 ps | `make check-skew`, top-final-2 with pipe-final-2 |
+| flat timing, both corners and modes | slack 0 or better | **`func` at SS: setup -11.8 ps on scan_out[45]**; `func` at FF and `shift` at SS and FF pass | `make check-flat-timing`, top-final-2 with pipe-final-2 |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 31 pieces over 1 um below M5, longest 9.0 um; top 31 below M6, longest 6.9 um; merged layout 296** | `make check-layout-rules-*`, pipe-final-2, top-final-2 |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | pipe-final-2, top-final-2 |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | pipe-final-2, top-final-2 |
+| static IR drop | 1% partition, 2% top | partition 0.587% at 39.4 mW; top 1.52% VDD and 1.21% VSS with each copy at 39.43 mW (0.45% in top-final-1, which left the copies at 0 mW) | pipe-final-2, top-final-2 sign-off |
 | scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains | `make scan-shift`, top-final-1 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (28 checks pass, slew pending); top SIGNOFF FAIL on top-final-1, not yet run on the H-tree | pipe-final-2, top-final-1 |
 
@@ -114,10 +117,11 @@ the content of their committed inputs changes, not their dates.
 Each miss is in `signoff/pending` with its figure and cause.
 
 - The partition's one slew pin (0.3231 ns against 0.32): the routed ECO repairs slew to the Liberty limit with no margin.
-- The top has no sign-off run on the H-tree, and no routed ECO stage; the top of run top-route-2 was laid out on the partition views of pipe-final-1.
-- Flat setup at SS in `func` on the partitions' scan-in pins, driven by top nets with up to 1 ns of slew at the partition pins. The partitions' timing models carry no slew limit; the top's constraints now set one on every pin, which top-route-2 did not yet have.
-- Clock trunk pieces below the permitted layers: 31 in the partition and 34 at the top, at most 9.0 um, and on the merged layout also the top's short nets into the partition clock pins, which are on M5.
-- The top's IR drop of top-final-1 counts the partitions' copies at 0 mW: sign-off found no run of the partition on the GDS inside the top, and noted that the partition's power was then only what its Liberty states, which is nothing. 'signoff help levels' says a copy counts with its own run's power, and pipe-final-2 has judged the GDS that the next top contains, but a top sign-off with it has not run yet; nor has the top's own IR report (`make lir_top-ir`) on a routed top.
+- The top's slew: 232 partition inputs tied low through one TIELOx1, and 23 other pins; the top has no routed ECO stage.
+- One scan output of the top, `scan_out[45]` from `u_pipe7`, misses setup by 8.2 ps at SS.
+- Flat setup at SS in `func` on the same scan output (-11.8 ps); the other three flat sessions pass.
+- Clock trunk pieces below the permitted layers: 31 in the partition and 31 at the top, at most 9.0 um, and on the merged layout also the top's short nets into the partition clock pins, which are on M5.
+- Run top-final-2 kept the partition's views and GDS with make's `-o` after a change to a script that both levels read, so one `make signoff` from an empty build folder has not yet been run.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 
 ## Checks that the project runs itself
