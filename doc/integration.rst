@@ -114,20 +114,24 @@ Clocks
 ------
 
 ``clk`` (1.2 ns) and ``ring_clk`` (10 ns) enter on the north edge over the
-middle channel and run down it to the spine. In run top-final-1 the top builds
-one tree for each clock to its own registers and to the eight partition clock
-pins, and balances its registers against the partitions' registers at SS,
-using the middle of each partition's minimum and maximum clock tree path at
-that corner.
+middle channel and run down it to the spine. From the middle of the spine an
+H-tree of BUFx16f with segments of 70.9 um on M6 and M7 carries each clock to
+a node under each column of partition clock pins, and from there to the two
+partition pins and to a tap for the top's own registers nearest that column.
+The taps are balanced against the partition pins plus the partition's own
+insertion at SS, the middle of the minimum and maximum clock tree paths in
+its timing model, and the branches are reported at SS and FF. In run
+top-final-2 the eight ``clk`` pins arrive at 284.2 ps at SS within a few ps of
+each other, and the branches lie within 13.6 ps at SS and 14.8 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     203.8 / 273.3 ps         639.0 ps *est.*       647.0 to 767.2 ps
-TT     152.5 / 212.6 ps         469.0 ps *est.*       not run
-FF     122.8 / 178.2 ps         371.1 ps *est.*       370.7 to 495.3 ps
+SS     202.1 / 240.9 ps         439.3 ps *est.*       416.3 to 501.3 ps
+TT     150.4 / 182.5 ps         327.5 ps *est.*       not run
+FF     120.4 / 149.1 ps         263.9 ps *est.*       251.1 to 313.4 ps
 ====== ======================== ===================== ==========================
 
 Insertion of ``ring_clk``:
@@ -135,19 +139,19 @@ Insertion of ``ring_clk``:
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     123.7 / 162.3 ps         432.1 ps *est.*       451.0 to 521.8 ps
-TT     93.5 / 128.4 ps          317.6 ps *est.*       not run
-FF     76.2 / 109.3 ps          252.7 ps *est.*       262.4 to 328.0 ps
+SS     124.5 / 150.4 ps         377.3 ps *est.*       393.6 to 448.7 ps
+TT     94.5 / 116.3 ps          284.2 ps *est.*       not run
+FF     77.1 / 97.1 ps           231.6 ps *est.*       242.2 to 278.0 ps
 ====== ======================== ===================== ==========================
 
 The partition columns are the minimum and maximum clock tree paths of the
-timing models of run pipe-final-1, from the partition's clock pin. The top
-columns are from the sign-off run of top-final-1, as the mean arrival at the
+timing models of run pipe-final-2, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-2, as the mean arrival at the
 top's own registers, which the port budgets below count from. The flat
-columns are from ``make check-skew`` on run top-final-1: the late arrival, with
-its 5% derate, at every register and SRAM clock pin of the top and of the
-eight copies. The spread of ``clk`` over the block is 120.3 ps at SS and 124.6
-ps at FF, above the 100 ps budget (see open items).
+columns are from ``make check-skew`` on run top-final-2 with the partition of
+pipe-final-2: the late arrival, with its 5% derate, at every register and SRAM
+clock pin of the top and of the eight copies. The spread of ``clk`` over the
+block is 85.0 ps at SS and 62.3 ps at FF, within the 100 ps budget.
 
 Port budgets
 ------------
