@@ -121,8 +121,8 @@ partition pins and to a tap for the top's own registers nearest that column.
 The taps are balanced against the partition pins plus the partition's own
 insertion at SS, the middle of the minimum and maximum clock tree paths in
 its timing model, and the branches are reported at SS and FF. In run
-top-final-2 the eight ``clk`` pins arrive at 284.2 ps at SS within a few ps of
-each other, and the branches lie within 13.6 ps at SS and 14.8 ps at FF.
+top-final-2 the eight ``clk`` pins arrive at 283.0 to 284.2 ps at SS at the clock tree stage, and
+the branches lie within 13.6 ps at SS and 14.8 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
