@@ -11,10 +11,10 @@ has about 191,000 cells and 56 SRAM macros.
 
 ![lir_top routed: eight partitions in two rows with their SRAMs, the spine between them](runs/lir_top_small.png)
 
-The picture is the routed top of run top-final-1 with the partition of run
-pipe-final-1 in every copy: partitions pale blue with their SRAM macros in
+The picture is the routed top of run top-final-2 with the partition of run
+pipe-final-2 in every copy: partitions pale blue with their SRAM macros in
 orange, the top's own cells green in the spine and channels, and the clock
-wiring on M6 and M7 red (`runs/lir_top_final.png` in full,
+H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 `runs/lir_pipe_final.png` for the partition), drawn by `make pictures`.
 
 ## Status
