@@ -87,8 +87,11 @@ at 39.43 mW; top-final-1 read 0.45% with the copies at 0 mW, because no run of
 the partition had judged the GDS inside that top. ``record`` failed because
 the main figures moved from those of top-final-1 (power 326.8 mW with the
 copies against 12.5 mW, hold +7.0 ps against -22.8 ps, cell area 3,484 um2
-against 3,699 um2); a run with ``--record`` followed to renew
-``runs/signoff.csv``. LVS, DRC, routing, clocks (port skew included),
+against 3,699 um2). A second whole run with ``--record``, after the slew
+row had entered ``signoff/pending``, renewed ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN lir_top (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+ LVS, DRC, routing, clocks (port skew included),
 crossings, equivalence, the bench, mutants and coverage pass.
 
 What is left: the tie net and the other slew pins, the scan output, and the

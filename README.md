@@ -24,8 +24,9 @@ passes every sign-off check but one slew pin, 3 ps over its limit, and is
 SIGNOFF OPEN. The top's clock is now a designed H-tree along the spine, and
 the top of run top-final-2, built on the views of pipe-final-2, passes hold,
 clocks, power and IR drop at sign-off, skew through the hierarchy and three of
-the four flat sessions; it fails slew on 255 pins, 232 of them behind one tie
-cell, and one scan output misses setup by 8.2 ps. The figures below come from
+the four flat sessions; it misses slew on 255 pins, 232 of them behind one
+tie cell, and one scan output misses setup by 8.2 ps, both pending, so it is
+SIGNOFF OPEN. The figures below come from
 the runs named, built from commit 58203a2 (top-final-2 with the trunk route
 change of that commit); records are in `runs/`.
 
@@ -56,7 +57,7 @@ change of that commit); records are in `runs/`.
 | padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | pipe-final-2, top-final-2 |
 | static IR drop | 1% partition, 2% top | partition 0.587% at 39.4 mW; top 1.52% VDD and 1.21% VSS with each copy at 39.43 mW (0.45% in top-final-1, which left the copies at 0 mW) | pipe-final-2, top-final-2 sign-off |
 | scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains | `make scan-shift`, top-final-1 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (28 checks pass, slew pending); top SIGNOFF FAIL on top-final-1, not yet run on the H-tree | pipe-final-2, top-final-1 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (28 checks pass, slew pending); top SIGNOFF OPEN (26 checks pass; slew, one scan output and levels open) | pipe-final-2, top-final-2 |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). No
