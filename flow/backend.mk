@@ -98,7 +98,8 @@ lir_pipe-final-bad: $(PIPE_OUT)/7_eco.odb
 
 TOP_THREADS := 12
 TOP_FINAL := $(TOP_OUT)/final
-TOP_STAGES := $(TOP_OUT)/5_cts.odb $(TOP_OUT)/6_groute.odb $(TOP_OUT)/7_droute.odb $(TOP_FINAL)/lir_top.odb
+TOP_STAGES := $(TOP_OUT)/5_cts.odb $(TOP_OUT)/6_groute.odb $(TOP_OUT)/7_droute.odb $(TOP_OUT)/7_eco.odb \
+  $(TOP_FINAL)/lir_top.odb
 $(TOP_STAGES): FLOW_THREADS := $(TOP_THREADS)
 
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
@@ -110,9 +111,18 @@ $(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_g
 $(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_detail,7_droute)
 
-# The top has no routed ECO stage yet: fill and final checks follow the detailed route
-$(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_droute.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)
-	$(call flow_stage,lir_top,$(TOP_OUT),finish,8_final,CHECKPOINT=$(TOP_OUT)/7_droute.odb)
+# Routed ECO in three sessions: extraction, which would strip the kept wires of their patches;
+# slew, scan output setup and hold repair at all three corners; detailed route of the changed
+# nets only, and timing
+$(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
+    $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),extract,7_eco_extract,CHECKPOINT=$(TOP_OUT)/7_droute.odb SPEF=$(TOP_OUT)/reports/7_droute.spef)
+	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco,CORNERS="ss tt ff")
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco_route,CORNERS="ss tt ff")
+
+# Fill and final checks
+$(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_eco.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),finish,8_final)
 
 $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.v $(TOP_FINAL)/lir_top.lyt: $(TOP_FINAL)/lir_top.odb
 
@@ -132,10 +142,11 @@ $(TOP_FINAL)/lir_top.gds: $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.lyt $(PI
 	  tail -n 30 $(CURDIR)/$(TOP_OUT)/logs/9_gds.log; echo "== lir_top: 9_gds FAILED, log $(TOP_OUT)/logs/9_gds.log"; exit 1; \
 	fi
 
-.PHONY: lir_top-cts lir_top-groute lir_top-droute lir_top-final lir_top-gds lir_top-signoff
+.PHONY: lir_top-cts lir_top-groute lir_top-droute lir_top-eco lir_top-final lir_top-gds lir_top-signoff
 lir_top-cts: $(TOP_OUT)/5_cts.odb
 lir_top-groute: $(TOP_OUT)/6_groute.odb
 lir_top-droute: $(TOP_OUT)/7_droute.odb
+lir_top-eco: $(TOP_OUT)/7_eco.odb
 lir_top-final: $(TOP_FINAL)/lir_top.odb
 lir_top-gds: $(TOP_FINAL)/lir_top.gds
 

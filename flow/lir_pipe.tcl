@@ -74,3 +74,10 @@ set cts_leaf_slew 55.0
 set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
+
+# Routed ECO: hold margin after extraction for flat timing, which reads a partition's hold a
+# few ps worse than alone (ps); every wire destroyed before the detailed route
+set eco_repair_setup 0
+set eco_setup_margin 0
+set eco_hold_margin 15
+set eco_reroute all

@@ -78,3 +78,10 @@ set clock_trunk {
 set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
+
+# Routed ECO: margins after extraction (ps), setup repaired for the scan outputs, and the
+# wires of the nets that the repairs leave alone kept for the detailed router
+set eco_repair_setup 1
+set eco_setup_margin 5
+set eco_hold_margin 10
+set eco_reroute changed

@@ -13,33 +13,21 @@ set_propagated_clock [all_clocks]
 set_parasitics
 apply_padding
 
-# Report slack at each corner, and the worst register clock slew of all corners
-proc report_eco_timing {stage} {
-  global corners
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  set worst_slew 0.0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  puts [format "%s: register clock slew at most %.1f ps (%s)" $stage $worst_slew $worst_pin]
+# Print the time since the last step
+set step_start [clock seconds]
+proc step_done {step} {
+  global step_start
+  set now [clock seconds]
+  puts "ECO step $step: [expr {$now - $step_start}] s"
+  set step_start $now
 }
 
-# Record each net's pins and their places
+# Record each net's pins, their masters and places
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]@[$inst getLocation]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
@@ -49,28 +37,61 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
 
-# Time the routed layout
+# Time the routed layout. Extraction rewrites every wire without the router's patches, so a
+# level that keeps its unchanged wires reads the parasitics that a session of their own wrote.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/7_eco_before.spef
-foreach corner $corners { read_spef -corner $corner $out/reports/7_eco_before.spef }
+if {$eco_reroute eq "changed"} {
+  set spef $out/reports/7_droute.spef
+  if {![file exists $spef]} { error "$spef is missing: extract $out/7_droute.odb first" }
+} else {
+  set spef $out/reports/7_eco_before.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+foreach corner $corners { read_spef -corner $corner $spef }
 report_eco_timing 7_eco_before
+step_done parasitics
 
-# Hold every cell in place; only moved and new cells are legalized
+# Hold every cell in place, recording its master; only new and resized cells are legalized
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
-  lappend held $inst
+  dict set held [$inst getName] [[$inst getMaster] getName]
 }
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -start_incremental
 
-# Repair slew and load, then hold with a margin for flat timing, which reads a partition's
-# hold a few ps worse than alone
-repair_design
-set eco_hold_margin 15
-repair_timing -hold -hold_margin $eco_hold_margin
+# Estimate the nets that the repairs change from their Steiner trees; the rest keep their
+# extraction
+if {$eco_reroute eq "changed"} {
+  est::set_parasitics_src placement
+}
+
+# Repair slew and load. At the top a wire buffer can land over a partition, out of reach of
+# repair_design's own legalization, which then stops it with DPL-0036 part way and leaves slews
+# annotated at the limit on pins it did not repair. Remove the annotations, legalize with a wide
+# search and repair again.
+#
+# Leave a tenth of each slew limit for the detailed route that follows: a net repaired to the
+# limit came out at 0.3231 ns after the partition's full reroute (run pipe-final-2).
+set slew_margin 10
+for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {incr pass} {
+  if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_design: $message" }
+  puts "repair_design pass $pass stopped on DPL-0036, legalized and repeated"
+  sta::remove_delay_slew_annotations
+  detailed_placement -max_displacement {2500 500}
+}
+step_done repair_design
+
+# Repair setup where the level asks for it, then hold with the level's margin, without giving
+# up setup
+if {$eco_repair_setup} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  step_done repair_setup
+}
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+step_done repair_hold
 
 # Give each SRAM input still within 20 ps of a hold miss a buffer of its own. After the
 # new detailed route, the 12 ps margin left SRAM data pins 4 ps short, and a 20 ps margin on
@@ -101,27 +122,59 @@ foreach pin [lsort -unique $late_pins] {
   incr index
 }
 puts "SRAM inputs: $index of [llength $macro_inputs] within $macro_hold_margin ps of a hold miss given a buffer"
-detailed_placement
+
+# Free the resized cells, which can overlap their neighbours, then legalize, searching the
+# whole die for a cell that a repair left over a partition
+foreach {name master} $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { $inst setPlacementStatus PLACED }
+}
+if {[catch {detailed_placement} message]} {
+  if {![string match *DPL-0036* $message]} { error $message }
+  puts "detailed_placement: $message, legalized with a wide search"
+  detailed_placement -max_displacement {2500 500}
+}
 check_placement -verbose
-foreach inst $held { $inst setPlacementStatus PLACED }
+foreach name [dict keys $held] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
 global_connect
 
-# Reroute the changed nets globally, then every net in detail. The detailed router does not
-# take a routed database incrementally here: with the old wires kept it piled up hundreds of
-# thousands of markers in its first pass.
-set changed 0
+# List the nets whose pins changed, moved or were resized, then finish their global routes
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} { incr changed }
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} { lappend changed_nets $net }
 }
-puts "ECO: $changed nets changed"
+puts "ECO: [llength $changed_nets] nets changed"
 global_route -end_incremental
-if {!$changed} {
+step_done legalization
+if {![llength $changed_nets]} {
   puts "ECO: nothing to change, the routed database is kept"
   file copy -force $out/7_droute.odb $out/7_eco.odb
+  file delete -force $out/7_eco_placed.odb
   exit
 }
+
+# At a level that keeps the unchanged wires, destroy only the changed nets' wires and route in a
+# session of its own (eco_route.tcl), which leaves the router the memory that timing and global
+# routing hold here
+if {$eco_reroute eq "changed"} {
+  set destroyed 0
+  foreach net $changed_nets {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "ECO: $destroyed of the changed nets still had wires, destroyed"
+  write_db $out/7_eco_placed.odb
+  exit
+}
+
+# Reroute every net in detail. The detailed router does not take a routed database incrementally
+# here: with the old wires kept it piled up hundreds of thousands of markers in its first pass.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

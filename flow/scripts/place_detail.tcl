@@ -14,6 +14,14 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_port_buffer
 }
 
+# Give each tied pin a tie cell of its own beside it. Synthesis maps every constant to one
+# tie cell, and repair_design leaves tie nets alone: at the top one TIELOx1 drove 233 partition
+# inputs at up to 1.46 ns (run top-final-2).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
 # Repair, legalize, then recover setup
 estimate_parasitics -placement
 repair_design

@@ -110,3 +110,37 @@ proc report_partition_budgets {budget} {
   foreach line $over { puts $handle $line }
   close $handle
 }
+
+# Report slack at each corner, the worst register clock slew of all corners, and the pins
+# over their slew limit
+proc report_eco_timing {stage} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  set worst_slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%s: register clock slew at most %.1f ps (%s)" $stage $worst_slew $worst_pin]
+
+  set over [sta::max_slew_violation_count]
+  if {!$over} {
+    puts "$stage: no pin over its slew limit"
+    return
+  }
+  sta::with_output_to_variable violators { report_check_types -max_slew -violators }
+  if {![regexp -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $violators -> pin limit slew]} {
+    error "$stage: $over pins over their slew limit, but report_check_types lists none"
+  }
+  puts [format "%s: %d pins over their slew limit, worst %s %.1f ps (limit %.1f ps)" $stage $over $pin $slew $limit]
+}

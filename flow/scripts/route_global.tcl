@@ -95,12 +95,22 @@ set hold_margin 10
 global_route -start_incremental
 
 # Repair. At the top, repair_design can drop a wire buffer over a partition, more than 100
-# rows from the nearest free site, where its own legalization gives up; the wide search
-# below places it.
-if {[catch {repair_design} message]} {
-  if {![string match *DPL-0036* $message]} { error $message }
-  puts "repair_design: $message, legalized below"
+# rows from the nearest free site. Its own legalization searches no wider than that, whatever
+# detailed_placement was given last, so it stops with DPL-0036 before it has visited every net
+# and leaves slews annotated at the 320 ps limit on pins it did not repair, which the timer then
+# reads as met. Remove the annotations, legalize with a wide search and repair again.
+#
+# Repair to a fifth under each slew limit. Extraction reads long M2 nets slower than the
+# global route's estimate: after a complete repair here, 23 pins came out up to 0.455 ns at
+# sign-off (run top-final-2).
+set slew_margin 20
+for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {incr pass} {
+  if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_design: $message" }
+  puts "repair_design pass $pass stopped on DPL-0036, legalized and repeated"
+  sta::remove_delay_slew_annotations
+  detailed_placement -max_displacement {2500 500}
 }
+puts "repair_design: [sta::max_slew_violation_count] pins left over their slew limit"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {2500 500}

@@ -1,0 +1,76 @@
+# Routed ECO: detailed route of the changed nets
+
+# Route in sessions of their own. The router can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch. It keeps the design it read first for the rest of
+# its session, so the session destroys the named nets' wires in the database and exits with
+# status 3, and the next session routes them too.
+if {![info exists ::env(ECO_ROUTE_ROUND)]} {
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  for {set round 1} {1} {incr round} {
+    puts "ECO route: session $round"
+    if {![catch {exec env ECO_ROUTE_ROUND=$round openroad -no_init -exit -threads $threads [info script] \
+        >@ stdout 2>@ stderr}]} break
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3 || $round == 3} {
+      error "ECO route session $round failed: $::errorCode"
+    }
+  }
+  exit
+}
+
+source flow/scripts/load.tcl
+source flow/scripts/reports.tcl
+if {![file exists $out/7_eco_placed.odb]} {
+  if {[file exists $out/7_eco.odb] && [file mtime $out/7_eco.odb] >= [file mtime $out/7_droute.odb]} {
+    puts "ECO: nothing to route, $out/7_eco.odb is the routed database"
+    exit
+  }
+  error "$out/7_eco_placed.odb is missing: run eco.tcl first"
+}
+open_checkpoint $out/7_eco_placed.odb
+set block [ord::get_db_block]
+
+# Route in detail, from the kept wires
+set start [clock seconds]
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+utl::teeStringBegin
+set failed [catch {detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"]
+  if {![llength $access_lines]} { error "detailed route: $message" }
+  set blocked {}
+  foreach line $access_lines {
+    foreach word [regexp -all -inline {[^\s(),:]+} $line] {
+      set word [string trimright $word .]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [set iterm [$block findITerm $word]] ne "NULL"} { set net [$iterm getNet] }
+      if {$net ne "NULL" && $net ni $blocked} { lappend blocked $net }
+    }
+  }
+  if {![llength $blocked]} { error "detailed route: no net named in [lindex $access_lines 0]" }
+  foreach net $blocked {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  write_db $out/7_eco_placed.odb
+  puts "ECO: DRT-1231 on [llength $blocked] nets ([lmap net [lrange $blocked 0 4] {$net getName}]) after\
+    [expr {[clock seconds] - $start}] s, their wires destroyed for the next session"
+  exit 3
+}
+set violations [drt::detailed_route_num_drvs]
+puts "ECO detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
+if {$violations > 0} {
+  write_db $out/7_eco_failed.odb
+  error "the ECO route leaves $violations violations, listed in $out/reports/7_eco_drc.rpt"
+}
+
+# Save before extraction, which drops the router's patches, then time the patched layout
+check_antennas -report_file $out/reports/7_eco_antennas.rpt
+write_db $out/7_eco.odb
+set ::clock_tree_built 1
+read_constraints flow
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/reports/7_eco_after.spef
+foreach corner $corners { read_spef -corner $corner $out/reports/7_eco_after.spef }
+report_eco_timing 7_eco
