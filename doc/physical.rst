@@ -144,7 +144,13 @@ that run, because two registers sit 30 ps early and the reset synchronizer
 Back end
 --------
 
-Both levels run the same stages after placement, each saved as a database:
+Placement gives each tied pin a tie cell of its own beside the pin
+(``repair_tie_fanout`` after scan stitching), because synthesis maps every
+constant to one tie cell and repair leaves tie nets alone. In run top-final-2
+one TIELOx1 drove 233 partition inputs at up to 1.46 ns.
+
+Both levels run the same stages after placement, each saved as a database,
+on 14 threads pinned in the flow's makefile:
 
 ========== ==================================================================
 stage      what it does
@@ -153,28 +159,43 @@ stage      what it does
            their registers, branch balancing, setup and hold repair (10 ps
            margin)
 6_groute   reserved M6 and M7 tracks blocked, global route with no overflow
-           allowed, repair, a stop unless setup is within 10 ps, then the
-           clock trunk nets routed again on the trunk layers alone
+           allowed, slew repair to 20% under each limit, setup and hold
+           repair, a stop unless setup is within 10 ps, then the clock trunk
+           nets routed again on the trunk layers alone
 7_droute   detailed route, which must end with no violation
-7_eco      partition only: routed ECO from extracted parasitics at SS, TT and
-           FF, with slew repair, hold repair to 15 ps, a buffer for each SRAM
-           input within 20 ps of a hold miss, then a new detailed route with
-           the trunk nets routed again first
+7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
+           to 10% under each limit, at the top setup repair to 5 ps, hold
+           repair (15 ps in the partition, 10 ps at the top) with setup
+           guarded, and in the partition a buffer for each SRAM input within
+           20 ps of a hold miss; then a new detailed route
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
            in place of its abstract at the top
 ========== ==================================================================
 
-The top has no ECO stage yet, and its final stage reads the detailed route.
-The ECO routes every net again in detail. Kept wires made the detailed router
-pile up several hundred thousand markers in its first pass, while a full route
-from the ECO's global guides takes about 100 minutes on 8 threads for the
-partition (run pipe-final-2). Its reroute gave back 7 to 9 ps of the hold
-margin at FF in that run, and one pin ended 3 ps over the slew limit after it.
-The ECO writes its database before extraction, because extraction drops the
-router's patches, and a database written after it breaks the minimum area rule
-in thousands of places.
+The slew margin at global route covers the difference between the global
+route's estimate and extraction on long M2 nets: after a complete repair there,
+23 pins of the top came out up to 0.455 ns at sign-off (run top-final-2). The
+repair can stop with DPL-0036 at the top, where a wire buffer lands over a
+partition out of reach of its own legalization. It then leaves slews annotated
+at the limit on the pins it has not reached, so the stage removes the
+annotations, legalizes with a wide search and repairs again.
+
+The partition's ECO routes every net again in detail, with the trunk nets
+routed again first. Kept wires made the detailed router pile up several hundred
+thousand markers in its first pass when extraction ran in the same session,
+while a full route from the ECO's global guides takes about 100 minutes on 8
+threads (run pipe-final-2). The top's ECO runs in three OpenROAD sessions:
+extraction, which rewrites every wire without the router's patches; repair,
+which destroys the wires of the nets that it changed; and a detailed route
+that keeps the other wires. The router still revisits every net in its first
+pass. A pin without an access point (DRT-1231) on a net that the ECO did not
+touch stops the route session; the session then destroys that net's wires and
+a new session routes again, at most three times. Each level's ECO writes its
+database before extraction, because extraction drops the router's patches, and
+a database written after it breaks the minimum area rule in thousands of
+places.
 
 The global router keeps some clock trunk segments below the trunk layers even
 with a clock layer range, and the detailed router follows its guides. Routing

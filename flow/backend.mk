@@ -1,7 +1,7 @@
 # Back end of both levels: clock tree, routing, ECO, fill and GDS
 
-BACKEND_THREADS := 8
-ECO_THREADS := 8
+BACKEND_THREADS := 14
+ECO_THREADS := 14
 PIPE_FINAL := $(PIPE_OUT)/final
 CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 PIPE_STAGES := $(PIPE_OUT)/5_cts.odb $(PIPE_OUT)/6_groute.odb $(PIPE_OUT)/7_droute.odb $(PIPE_OUT)/7_eco.odb \
@@ -96,7 +96,7 @@ lir_pipe-final-bad: $(PIPE_OUT)/7_eco.odb
 
 # lir_top, with the routed partition's views and GDS
 
-TOP_THREADS := 12
+TOP_THREADS := 14
 TOP_FINAL := $(TOP_OUT)/final
 TOP_STAGES := $(TOP_OUT)/5_cts.odb $(TOP_OUT)/6_groute.odb $(TOP_OUT)/7_droute.odb $(TOP_OUT)/7_eco.odb \
   $(TOP_FINAL)/lir_top.odb
