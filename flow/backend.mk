@@ -111,13 +111,14 @@ $(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_g
 $(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_detail,7_droute)
 
-# Routed ECO in three sessions: extraction, which would strip the kept wires of their patches;
-# slew, scan output setup and hold repair at all three corners; detailed route of the changed
-# nets only, and timing
+# Routed ECO in four sessions: extraction, which would strip the kept wires of their patches;
+# slew, scan output setup and hold repair at all three corners; kept wires still over their slew
+# limit on their extracted parasitics; detailed route of the changed nets only, and timing
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
-    $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl)
+    $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),extract,7_eco_extract,CHECKPOINT=$(TOP_OUT)/7_droute.odb SPEF=$(TOP_OUT)/reports/7_droute.spef)
 	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco,CORNERS="ss tt ff")
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco_wires,CORNERS="ss tt ff")
 	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco_route,CORNERS="ss tt ff")
 
 # Fill and final checks
