@@ -167,7 +167,9 @@ stage      what it does
            to 10% under each limit, at the top setup repair to 5 ps, hold
            repair (15 ps in the partition, 10 ps at the top) with setup
            guarded, and in the partition a buffer for each SRAM input within
-           20 ps of a hold miss; then a new detailed route
+           20 ps of a hold miss; at the top, a stronger driver and double
+           width for kept wires still over their slew limit once extracted;
+           then a new detailed route
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -186,10 +188,17 @@ The partition's ECO routes every net again in detail, with the trunk nets
 routed again first. Kept wires made the detailed router pile up several hundred
 thousand markers in its first pass when extraction ran in the same session,
 while a full route from the ECO's global guides takes about 100 minutes on 8
-threads (run pipe-final-2). The top's ECO runs in three OpenROAD sessions:
+threads (run pipe-final-2). The top's ECO runs in four OpenROAD sessions:
 extraction, which rewrites every wire without the router's patches; repair,
-which destroys the wires of the nets that it changed; and a detailed route
-that keeps the other wires. The router still revisits every net in its first
+which destroys the wires of the nets that it changed; a check of the kept wires
+on their extracted parasitics; and a detailed route that keeps the other wires.
+The repair estimates each net that it visits from its Steiner tree, so a kept
+wire that the router ran a long way on M2 can read as repaired while its
+extraction is far over the limit: ``scan_out[8]`` ran 138 um on M2 along the
+north edge, in the strip above the north partitions that has no rows, at
+0.421 ns (run top-final-3). The third session gives such a net's port or repair
+buffer a BUFx16f in its place and a rule of double width and spacing, and
+destroys its wires for the route. The router still revisits every net in its first
 pass. A pin without an access point (DRT-1231) on a net that the ECO did not
 touch stops the route session; the session then destroys that net's wires and
 a new session routes again, at most three times. Each level's ECO writes its

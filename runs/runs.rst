@@ -21,6 +21,9 @@ top-final-1       lir_top     sign-off      -5.6      -6.6    -22.8 ff  0       
 pipe-final-2      lir_pipe    sign-off      +11.9     0       +5.6 ff   0          0     131.1 x 105.0 um, 26,228 cells with fill aside
 top-route-2       lir_top     final         +2.0      0       +4.4 ff   0          0     568.9 x 284.4 um, H-tree clock, no sign-off
 top-final-2       lir_top     sign-off      -8.0      -8.0    +7.0 ff   0          0     568.9 x 284.4 um, H-tree clock, 25,839 own cells
+pipe-final-3      lir_pipe    sign-off      +10.0     0       +5.2 ff   0          0     131.1 x 105.0 um, empty build folder, PASS
+top-final-3       lir_top     sign-off      +25.2     0       +10.0 ff  0          0     568.9 x 284.4 um, routed ECO, slew 1 pin
+top-final-4       lir_top     sign-off      +25.2     0       +10.0 ff  0          0     568.9 x 284.4 um, kept-wire check, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
