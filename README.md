@@ -11,24 +11,30 @@ has about 191,000 cells and 56 SRAM macros.
 
 ![lir_top routed: eight partitions in two rows with their SRAMs, the spine between them](runs/lir_top_small.png)
 
-The picture is the routed top of run top-final-2 with the partition of run
-pipe-final-2 in every copy: partitions pale blue with their SRAM macros in
+The picture is the routed top of run top-final-4 with the partition of run
+pipe-final-3 in every copy: partitions pale blue with their SRAM macros in
 orange, the top's own cells green in the spine and channels, and the clock
 H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 `runs/lir_pipe_final.png` for the partition), drawn by `make pictures`.
 
 ## Status
 
-The design is **not signed off**. The partition's latest run (pipe-final-2)
-passes every sign-off check but one slew pin, 3 ps over its limit, and is
-SIGNOFF OPEN. The top's clock is now a designed H-tree along the spine, and
-the top of run top-final-2, built on the views of pipe-final-2, passes hold,
-clocks, power and IR drop at sign-off, skew through the hierarchy and three of
-the four flat sessions; it misses slew on 255 pins, 232 of them behind one
-tie cell, and one scan output misses setup by 8.2 ps, both pending, so it is
-SIGNOFF OPEN. The figures below come from
-the runs named, built from commit 58203a2 (top-final-2 with the trunk route
-change of that commit); records are in `runs/`.
+**Both levels are SIGNOFF PASS**: the partition in run pipe-final-3 and the top
+in run top-final-4, built on that partition's views and GDS, with sign-off's
+`levels` check reading the partition's passing run on the GDS inside the top.
+Flat timing passes at SS and FF in `func` and `shift`, and skew through the
+hierarchy is within 100 ps for both clocks. Two of the project's own checks
+still fail and are listed in `signoff/pending`: clock trunk wiring below the
+permitted layers at both levels, and the top's own IR check fed at its bumps,
+2.029% against its 2% share. Release 1.0 has not been made.
+
+The partition and the top through its detailed route come from one
+`make signoff` from an empty build folder at commit cb61b93. The top's ECO
+stage onward was then run again at commit 45db362, which added a check of the
+kept wires to it, and both sign-off runs were made with `--record` outside
+`make signoff`, because the figures had moved from those recorded. One
+uninterrupted `make signoff` at one commit has not yet given this result.
+The figures below come from those runs; records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,26 +44,24 @@ change of that commit); records are in `runs/`.
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function-lir_top` |
 | mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function-lir_pipe` |
 | coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*`, in CI |
-| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-final-2 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-final-1 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-2, top-final-2 |
-| setup at SS, partition | slack 0 or better at sign-off | +11.9 ps | pipe-final-2 sign-off |
-| hold at TT and FF, partition | slack 0 or better | +6.0 ps at FF, +11.5 ps at TT | pipe-final-2 sign-off |
-| slew, partition | at most 0.32 ns at SS | **one pin at 0.3231 ns** | pipe-final-2 sign-off |
-| setup and hold, top | slack 0 or better | hold passes at every corner; setup passes but **-8.2 ps on 2 endpoints into scan_out[45]** | top-final-2 sign-off |
-| slew, top | at most 0.32 ns at SS | **255 pins over, worst 1.457 ns; 232 are partition inputs on one tie cell** | top-final-2 sign-off |
-| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | pass at both levels; partition clock slew 34.1 ps | pipe-final-2, top-final-2 sign-off |
-| SLVT share | at most 25% of cells | partition 3.93% of 26,228 cells, top 0.86% of 25,839 | `make check-slvt-lir_*`, pipe-final-2, top-final-2 |
-| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, pipe-final-2 |
-| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, top-final-2 |
-| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 85.0 ps at SS and 62.3 ps at FF; `ring_clk` 55.0 and 35.8 ps | `make check-skew`, top-final-2 with pipe-final-2 |
-| flat timing, both corners and modes | slack 0 or better | **`func` at SS: setup -11.8 ps on scan_out[45]**; `func` at FF and `shift` at SS and FF pass | `make check-flat-timing`, top-final-2 with pipe-final-2 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 31 pieces over 1 um below M5, longest 9.0 um; top 31 below M6, longest 6.9 um; merged layout 296** | `make check-layout-rules-*`, pipe-final-2, top-final-2 |
-| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | pipe-final-2, top-final-2 |
-| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | pipe-final-2, top-final-2 |
-| static IR drop | 1% partition, 2% top | partition 0.587% at 39.4 mW; top 1.52% VDD and 1.21% VSS with each copy at 39.43 mW (0.45% in top-final-1, which left the copies at 0 mW) | pipe-final-2, top-final-2 sign-off |
-| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains | `make scan-shift`, top-final-1 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (28 checks pass, slew pending); top SIGNOFF OPEN (26 checks pass; slew, one scan output and levels open) | pipe-final-2, top-final-2 |
+| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-final-3 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,151 at synthesis | top-final-3 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-3, top-final-4 |
+| setup at SS | slack 0 or better at sign-off | partition +10.0 ps, top +25.2 ps | pipe-final-3, top-final-4 sign-off |
+| hold at SS, TT and FF | slack 0 or better | partition +5.0 ps, top +10.0 ps, both at FF | pipe-final-3, top-final-4 sign-off |
+| slew | at most 0.32 ns at every corner | partition worst 0.272 ns, top worst 0.307 ns, at SS | pipe-final-3, top-final-4 sign-off |
+| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 34.0 ps and 11.7 ps; top 27.9 ps and 16.4 ps | pipe-final-3, top-final-4 sign-off |
+| SLVT share | at most 25% of cells | partition 3.92% of 26,330 cells, top 0.88% of 25,684 | `make check-slvt-lir_*`, pipe-final-3, top-final-4 |
+| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, pipe-final-3 |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, top-final-4 |
+| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 50.0 ps at SS and 42.3 ps at FF; `ring_clk` 49.0 and 34.8 ps | `make check-skew`, top-final-4 with pipe-final-3 |
+| flat timing, both corners and modes | slack 0 or better | `func` SS setup +10.0 ps, FF hold +9.2 ps; `shift` SS setup +638.2 ps, FF hold +10.0 ps | `make check-flat-timing`, top-final-4 with pipe-final-3 |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 33 pieces over 1 um below M5, longest 8.9 um; top 56 below M6, longest 16.1 um; merged layout 337** | `make check-layout-rules-*`, pipe-final-3, top-final-4 |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | pipe-final-3, top-final-4 |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | pipe-final-3, top-final-4 |
+| static IR drop | 1% partition, 2% top | sign-off: partition 0.577% VDD and 0.588% VSS at 39.4 mW; top 1.52% VDD and 1.21% VSS with the copies. Own checks at the bumps: partition 0.617% and 0.534%; **top 2.029% VDD** and 1.729% VSS | pipe-final-3, top-final-4 sign-off; `make lir_*-ir` |
+| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains | `make scan-shift`, pipe-final-3, top-final-3 |
+| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks)** | pipe-final-3, top-final-4, with `--record` |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). No
@@ -87,7 +91,7 @@ Other targets:
 |---|---|
 | `make lir_pipe-place`, `make lir_top-place` | a level through placement, with timing reports per mode |
 | `make lir_pipe-views` | the routed partition's abstract and one timing model per corner |
-| `make lir_pipe-gds`, `make lir_top-gds` | a level's clock tree, routing, ECO (partition), fill, final checks and GDS |
+| `make lir_pipe-gds`, `make lir_top-gds` | a level's clock tree, routing, routed ECO, fill, final checks and GDS |
 | `make lir_pipe-signoff`, `make lir_top-signoff` | the whole sign-off run of a level |
 | `make lir_pipe-ir`, `make lir_top-ir` | the static IR drop of each level against its share |
 | `make scan-shift` | the scan shift simulation of every chain of both placed levels |
@@ -117,13 +121,12 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- The partition's one slew pin (0.3231 ns against 0.32): the routed ECO repairs slew to the Liberty limit with no margin.
-- The top's slew: 232 partition inputs tied low through one TIELOx1, and 23 other pins; the top has no routed ECO stage.
-- One scan output of the top, `scan_out[45]` from `u_pipe7`, misses setup by 8.2 ps at SS.
-- Flat setup at SS in `func` on the same scan output (-11.8 ps); the other three flat sessions pass.
-- Clock trunk pieces below the permitted layers: 31 in the partition and 31 at the top, at most 9.0 um, and on the merged layout also the top's short nets into the partition clock pins, which are on M5.
-- Run top-final-2 kept the partition's views and GDS with make's `-o` after a change to a script that both levels read, so one `make signoff` from an empty build folder has not yet been run.
+- Clock trunk wiring below the permitted layers: 33 pieces over 1 um in the partition (longest 8.9 um, on M4 at the south edge, where the partition's pins take the M5 tracks) and 56 at the top (longest 16.1 um, on the tree builder's nets under the taps); 337 on the merged layout. Two attempts so far (a clock layer range at global route; the trunk nets routed again on the trunk layers alone).
+- The top's own IR check at its bumps reads 2.029% on VDD against the 2% share; sign-off, fed at the M9 pins, reads 1.52%. The place of the worst drop has not been traced.
+- One `make signoff` from an empty build folder at one commit has not yet given both passes: the top's ECO stage was run again after the kept-wire check was added, and the sign-off figures were recorded outside `make signoff`.
+- The hand-off's comparison of the partition's timing model against flat timing, and release 1.0, are not yet made from these runs.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
+- The kit's SRAMs have no layout and timing views at TT only, so figures that rest on them are estimates.
 
 ## Checks that the project runs itself
 
@@ -144,7 +147,7 @@ fail on a broken input from `tests/cases/`.
 
 The merged check maps the routed partition through each copy's orientation
 and origin and applies the three rules in the top's coordinates against the
-top's track grid; on top-final-1 with pipe-final-1 the reserved tracks and
+top's track grid; on top-final-4 with pipe-final-3 the reserved tracks and
 padding passed in all eight copies and the trunk rule failed. Its failing case,
 `tests/cases/merged_broken.tcl`, moves one mirrored copy by a track, runs M3 on
 a top net into a clock pin and crowds a clock gate.
