@@ -86,11 +86,13 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
      - high
      - Partition delays stay at 700 ps and the top's own paths are held to
        600 ps.
-     - top and partition constraints; flat timing of run top-route-2 with
-       the partition of pipe-final-2, which passes hold at FF and ``shift``
-       but misses setup by 53.2 ps at SS on partition scan-in pins fed by top
-       nets with up to 1 ns of slew (open, listed as pending; top-final-1
-       missed by 89.7 ps at SS and by 32.2 ps of hold at FF)
+     - top and partition constraints; flat timing of run top-final-4 with
+       the partition of pipe-final-3 passes at SS and FF in ``func`` and
+       ``shift`` (``func`` setup +10.0 ps at SS, hold +9.2 ps at FF), and
+       skew through the hierarchy is 50.0 ps at SS and 42.3 ps at FF for
+       ``clk``, so the finding is closed by those runs (top-route-2 had
+       missed setup by 53.2 ps at SS on partition scan-in pins, top-final-1
+       by 89.7 ps at SS and by 32.2 ps of hold at FF)
    * - R9
      - With 4.0 ns outside, a partition may use 5.96 ns inside, and the pipe 3
        to pipe 4 hop needs 12.3 ns.

@@ -141,6 +141,16 @@ where the generic tree took 550. The top's own registers spread 81 ps at SS in
 that run, because two registers sit 30 ps early and the reset synchronizer
 120 um up the middle channel 25 ps late.
 
+Runs top-final-4 and pipe-final-3 (the clock tree of top-final-3) spend the
+budget as follows: the eight ``clk`` pins within 1.4 ps of each other (282.8
+to 284.2 ps at SS at the clock tree stage) and the eight ``ring_clk`` pins
+within 6.2 ps; the branches within 8.1 ps at SS and 9.8 ps at FF; each copy's
+``clk`` registers within 29.7 ps at SS and 24.4 ps at FF, and the top's own
+within 32.7 ps and 25.4 ps, in the flat session of ``make check-skew``; the
+top's port registers within 16.4 ps of their mean at SS in sign-off. Over all
+nine blocks ``clk`` spreads 50.0 ps at SS and 42.3 ps at FF, and ``ring_clk``
+49.0 ps and 34.8 ps.
+
 Back end
 --------
 
