@@ -385,21 +385,19 @@ interface both ways in ``func``: through the models, as sign-off does, and flat,
 with the partition's netlist and SPEF under each copy. The flat session takes
 its port delays from the same reference register as the top's sign-off. Each
 figure is the worst slack over the paths through the interface's pins in all
-eight copies, from the databases of runs pipe-final-1 and top-final-1. With
-that reference the flat scan miss at SS is 73.9 ps, against the 89.7 ps that
-``make check-flat-timing`` gave on run top-final-1, whose port delays counted
-from the mean over the copies' registers as well.
+eight copies, from the databases of runs pipe-final-3 and top-final-4 and the
+hand-off's SPEF.
 
 Setup:
 
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +587.6 ps   +542.8 ps   +830.7 ps   +765.4 ps
-results out of the partitions      +479.5 ps   +475.4 ps   +680.8 ps   +677.8 ps
-time base and resets into them     +156.5 ps   +110.7 ps   +520.9 ps   +494.7 ps
-ring between nodes                 +8,837.9 ps +8,593.1 ps +9,061.5 ps +8,848.9 ps
-scan into and out of them          -5.1 ps     -73.9 ps    +171.7 ps   +129.0 ps
+descriptors into the partitions    +645.6 ps   +607.3 ps   +883.8 ps   +852.6 ps
+results out of the partitions      +539.7 ps   +528.6 ps   +741.2 ps   +732.4 ps
+time base and resets into them     +149.7 ps   +104.5 ps   +500.8 ps   +475.3 ps
+ring between nodes                 +9,322.9 ps +9,296.2 ps +9,572.7 ps +9,552.4 ps
+scan into and out of them          +25.2 ps    +21.5 ps    +223.5 ps   +221.8 ps
 ================================== =========== =========== =========== ===========
 
 Hold:
@@ -407,16 +405,18 @@ Hold:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +54.1 ps    +37.5 ps    -22.8 ps    -32.2 ps
-results out of the partitions      +14.1 ps    +0.6 ps     +1.2 ps     -5.7 ps
-time base and resets into them     +84.7 ps    +89.2 ps    -1.0 ps     +2.1 ps
-ring between nodes                 +179.5 ps   +171.6 ps   +84.1 ps    +84.3 ps
-scan into and out of them          +113.7 ps   +133.6 ps   +53.0 ps    +63.5 ps
+descriptors into the partitions    +90.5 ps    +80.2 ps    +35.8 ps    +26.9 ps
+results out of the partitions      +49.7 ps    +35.5 ps    +19.6 ps    +12.6 ps
+time base and resets into them     +148.6 ps   +159.0 ps   +88.9 ps    +93.0 ps
+ring between nodes                 +168.9 ps   +161.8 ps   +85.6 ps    +81.9 ps
+scan into and out of them          +95.7 ps    +96.4 ps    +49.1 ps    +52.5 ps
 ================================== =========== =========== =========== ===========
 
-The models are optimistic on most interfaces. At SS they give 45 ps more setup
-slack than flat timing on descriptors, 46 ps more on the time base and resets,
-and 69 ps more on scan, where flat timing misses by 73.9 ps. At FF they give
-9.4 ps more hold slack on descriptors and 6.9 ps more on results, so flat
-timing misses hold on results where the models pass. Until the models follow
-the netlist more closely, judge the block's interfaces by flat timing.
+Every interface passes both ways at both corners. The models are still
+optimistic on most interfaces: at SS they give 45.2 ps more setup slack than
+flat timing on the time base and resets, 38.3 ps more on descriptors and 3.7 ps
+more on scan; at FF they give 8.9 ps more hold slack on descriptors and 7.0 ps
+more on results. Leave at least 46 ps of setup and 9 ps of hold on these
+interfaces when you time the block through the models, or time it flat. In runs
+pipe-final-1 and top-final-1 the models gave up to 69 ps more setup slack at SS
+and 9.4 ps more hold slack at FF, and flat timing missed on scan and results.

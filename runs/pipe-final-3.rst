@@ -96,5 +96,19 @@ detailed route and ECO, wall time       4,976 + 5,853 s   1,255 + 1,467 s
                                         on 8 threads      on 14 threads
 ====================================== ================= =================
 
-The partition's own checks on this database are in run top-final-3's record,
-with the top's.
+The partition's own checks on this database are in run top-final-4's record,
+with the top's; the clock trunk rule fails on it.
+
+Clock trunk pieces traced. The layout rule check reads 30 pieces over 1 um
+below M5 after the detailed route (M2 4, M3 2, M4 24, longest 9.0 um) and 33
+after the ECO's full reroute (M2 3, M3 4, M4 26, longest 8.9 um): the reroute
+gives a different set of about the same size. Each of the 33 final pieces was
+compared with the global route guides of its net within 2 um. For 26 of them
+the guides there include M1 to M4, because a gcell that holds a pin of the net
+is guided on every layer from the pin up, and the detailed router may run
+within it on M2 to M4; 27 of the 33 are under 3 um, horizontal on M4 beside a
+buffer's pin. For the other 7 the guides there are on M5 and M6 only, and the
+detailed router left them. The longest, 8.9 um on M4 on
+``clknet_0_result_clk`` at (76.1, 2.3) um, runs along the south edge, where
+the partition's signal pins hold the M5 tracks. The trace used a script outside
+the flow on the final database; a fix has not been tried in this run.
