@@ -50,27 +50,27 @@ again, which gave back part of the margin::
 Views. Each timing model was written in a session of its own corner from the
 final database and SPEF:
 
-====================================== ================= =================
-clock tree path in the model            pipe-final-1      pipe-final-2
-====================================== ================= =================
-``clk`` at SS, minimum to maximum       203.8 to 273.3 ps 202.1 to 240.9 ps
-``clk`` at FF                           122.8 to 178.2 ps 120.4 to 149.1 ps
-``ring_clk`` at SS                      123.7 to 162.3 ps 124.5 to 150.4 ps
-``ring_clk`` at FF                      76.2 to 109.3 ps  77.1 to 97.1 ps
-====================================== ================= =================
+================================= ================= =================
+clock tree path in the model      pipe-final-1      pipe-final-2
+================================= ================= =================
+``clk`` at SS, minimum to maximum 203.8 to 273.3 ps 202.1 to 240.9 ps
+``clk`` at FF                     122.8 to 178.2 ps 120.4 to 149.1 ps
+``ring_clk`` at SS                123.7 to 162.3 ps 124.5 to 150.4 ps
+``ring_clk`` at FF                76.2 to 109.3 ps  77.1 to 97.1 ps
+================================= ================= =================
 
 Project checks on the final database:
 
-====================================== ================= =================
-check                                   pipe-final-1      pipe-final-2
-====================================== ================= =================
-hold WNS at FF, flow's final report     -11.8 ps          +5.6 ps
-setup WNS at SS, flow's final report    +3.3 ps           +11.9 ps
-trunk pieces over 1 um below M5         240, longest 29.1 31, longest 9.0 um
-reserved M6 tracks                      clear             clear
-padding                                 kept, 466 cells   kept, 466 cells
-SLVT share                              4.05%             3.93% of 26,228
-====================================== ================= =================
+==================================== ================= ==================
+check                                pipe-final-1      pipe-final-2
+==================================== ================= ==================
+hold WNS at FF, flow's final report  -11.8 ps          +5.6 ps
+setup WNS at SS, flow's final report +3.3 ps           +11.9 ps
+trunk pieces over 1 um below M5      240, longest 29.1 31, longest 9.0 um
+reserved M6 tracks                   clear             clear
+padding                              kept, 466 cells   kept, 466 cells
+SLVT share                           4.05%             3.93% of 26,228
+==================================== ================= ==================
 
 What is left. The trunk rule still fails on 31 pieces (M2 5, M3 3, M4 23), the
 longest 8.97 um on M4 on ``clknet_0_result_clk`` at the south edge, where the

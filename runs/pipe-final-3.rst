@@ -50,16 +50,16 @@ from 9,760 markers to none::
 
 Views, each corner in a session of its own (clock tree path in the model):
 
-====================================== ================= =================
-clock tree path in the model            pipe-final-2      pipe-final-3
-====================================== ================= =================
-``clk`` at SS, minimum to maximum       202.1 to 240.9 ps 202.6 to 242.0 ps
-``clk`` at TT                           not recorded      150.9 to 183.5 ps
-``clk`` at FF                           120.4 to 149.1 ps 120.8 to 150.1 ps
-``ring_clk`` at SS                      124.5 to 150.4 ps 124.3 to 150.4 ps
-``ring_clk`` at TT                      not recorded      94.1 to 116.5 ps
-``ring_clk`` at FF                      77.1 to 97.1 ps   76.8 to 97.3 ps
-====================================== ================= =================
+================================= ================= =================
+clock tree path in the model      pipe-final-2      pipe-final-3
+================================= ================= =================
+``clk`` at SS, minimum to maximum 202.1 to 240.9 ps 202.6 to 242.0 ps
+``clk`` at TT                     not recorded      150.9 to 183.5 ps
+``clk`` at FF                     120.4 to 149.1 ps 120.8 to 150.1 ps
+``ring_clk`` at SS                124.5 to 150.4 ps 124.3 to 150.4 ps
+``ring_clk`` at TT                not recorded      94.1 to 116.5 ps
+``ring_clk`` at FF                77.1 to 97.1 ps   76.8 to 97.3 ps
+================================= ================= =================
 
 Sign-off (``make lir_pipe-signoff`` inside ``make signoff``) passed every check
 but ``record``::
@@ -84,17 +84,17 @@ Figures of that run: setup slack +10.0 ps at SS, hold +5.0 ps at the worst corne
 
 Before and after:
 
-====================================== ================= =================
-figure                                  pipe-final-2      pipe-final-3
-====================================== ================= =================
-sign-off verdict                        OPEN (slew)       PASS
-slew at SS, worst pin over 0.32 ns      0.3231 ns, 1 pin  none
-setup at SS, sign-off                   +11.9 ps          +10.0 ps
-hold, sign-off, worst corner           +6.0 ps (FF)      +5.0 ps
-hold buffers in the ECO                 1,130             1,663
-detailed route and ECO, wall time       4,976 + 5,853 s   1,255 + 1,467 s
-                                        on 8 threads      on 14 threads
-====================================== ================= =================
+================================== ================ ===============
+figure                             pipe-final-2     pipe-final-3
+================================== ================ ===============
+sign-off verdict                   OPEN (slew)      PASS
+slew at SS, worst pin over 0.32 ns 0.3231 ns, 1 pin none
+setup at SS, sign-off              +11.9 ps         +10.0 ps
+hold, sign-off, worst corner       +6.0 ps (FF)     +5.0 ps
+hold buffers in the ECO            1,130            1,663
+detailed route and ECO, wall time  4,976 + 5,853 s  1,255 + 1,467 s
+                                   on 8 threads     on 14 threads
+================================== ================ ===============
 
 The partition's own checks on this database are in run top-final-4's record,
 with the top's; the clock trunk rule fails on it.

@@ -50,29 +50,29 @@ area 3,495.2 um2, wire length 447,056 um.
 
 The project's own checks on this top and the partition of pipe-final-3:
 
-====================================== ============================================= ========
-check                                   figure                                        result
-====================================== ============================================= ========
-flat timing ``func`` at SS              setup +10.0 ps, hold +29.0 ps                 pass
-flat timing ``func`` at FF              setup +221.8 ps, hold +9.2 ps                 pass
-flat timing ``shift`` at SS             setup +638.2 ps, hold +29.1 ps                pass
-flat timing ``shift`` at FF             setup +870.1 ps, hold +10.0 ps                pass
-skew through the hierarchy, SS          ``clk`` 50.0 ps, ``ring_clk`` 49.0 ps          pass
-skew through the hierarchy, FF          ``clk`` 42.3 ps, ``ring_clk`` 34.8 ps          pass
-plain channels                          14, widest 10.638 um                          pass
-SLVT share, top                         226 of 25,684 cells, 0.88%                    pass
-SLVT share, partition                   1,032 of 26,330 cells, 3.92%                  pass
-partition utilization at start          55.88%, padding excluded                      pass
-trunk layers, partition                 33 pieces over 1 um below M5, longest 8.9 um  fail
-trunk layers, top                       56 pieces over 1 um below M6, longest 16.1 um fail
-trunk layers, merged layout             337 pieces, longest 16.1 um                   fail
-reserved tracks, all three              no wire on a reserved track                   pass
-padding, all three                      kept beside 466, 477 and 4,205 cells          pass
-IR drop, top's own check at the bumps   VDD 2.029%, VSS 1.729%, share 2%              fail
-IR drop, partition's own check          VDD 0.617%, VSS 0.534%, share 1%              pass
-scan shift, every chain of both levels  run on top-final-3's netlist                  pass
-four-state check                        no control output unknown after reset         pass
-====================================== ============================================= ========
+====================================== ============================================= ======
+check                                  figure                                        result
+====================================== ============================================= ======
+flat timing ``func`` at SS             setup +10.0 ps, hold +29.0 ps                 pass
+flat timing ``func`` at FF             setup +221.8 ps, hold +9.2 ps                 pass
+flat timing ``shift`` at SS            setup +638.2 ps, hold +29.1 ps                pass
+flat timing ``shift`` at FF            setup +870.1 ps, hold +10.0 ps                pass
+skew through the hierarchy, SS         ``clk`` 50.0 ps, ``ring_clk`` 49.0 ps         pass
+skew through the hierarchy, FF         ``clk`` 42.3 ps, ``ring_clk`` 34.8 ps         pass
+plain channels                         14, widest 10.638 um                          pass
+SLVT share, top                        226 of 25,684 cells, 0.88%                    pass
+SLVT share, partition                  1,032 of 26,330 cells, 3.92%                  pass
+partition utilization at start         55.88%, padding excluded                      pass
+trunk layers, partition                33 pieces over 1 um below M5, longest 8.9 um  fail
+trunk layers, top                      56 pieces over 1 um below M6, longest 16.1 um fail
+trunk layers, merged layout            337 pieces, longest 16.1 um                   fail
+reserved tracks, all three             no wire on a reserved track                   pass
+padding, all three                     kept beside 466, 477 and 4,205 cells          pass
+IR drop, top's own check at the bumps  VDD 2.029%, VSS 1.729%, share 2%              fail
+IR drop, partition's own check         VDD 0.617%, VSS 0.534%, share 1%              pass
+scan shift, every chain of both levels run on top-final-3's netlist                  pass
+four-state check                       no control output unknown after reset         pass
+====================================== ============================================= ======
 
 Each failing case of these checks failed as it must (flat timing, skew,
 utilization, channels, SLVT, layout rules at both levels and merged, scan shift,
@@ -83,20 +83,20 @@ again on this netlist.
 
 Before and after:
 
-====================================== ================= ================= =================
-figure                                  top-final-2       top-final-3       top-final-4
-====================================== ================= ================= =================
-sign-off verdict                        OPEN              FAIL (record,     PASS
-                                                          levels; slew open)
-pins over the slew limit at SS          255, worst 1.457  1, 0.349 ns       none, worst
-                                        ns                                  0.307 ns
-setup at SS, sign-off                   -8.2 ps           +25.2 ps          +25.2 ps
-hold, sign-off, worst corner            +7.0 ps (FF)      +10.0 ps (FF)     +10.0 ps (FF)
-flat timing, four sessions              3 of 4 pass       not run           4 of 4 pass
-``clk`` skew through the hierarchy      85.0 / 62.3 ps    not run           50.0 / 42.3 ps
-at SS / FF
-trunk pieces over 1 um, top             31, 6.9 um        56, 16.1 um       56, 16.1 um
-====================================== ================= ================= =================
+================================== ================ ================= ==============
+figure                             top-final-2      top-final-3       top-final-4
+================================== ================ ================= ==============
+sign-off verdict                   OPEN             FAIL (record,     PASS
+                                                    levels; slew
+                                                    open)
+pins over the slew limit at SS     255, worst 1.457 1, 0.349 ns       none, worst
+                                   ns                                 0.307 ns
+setup at SS, sign-off              -8.2 ps          +25.2 ps          +25.2 ps
+hold, sign-off, worst corner       +7.0 ps (FF)     +10.0 ps (FF)     +10.0 ps (FF)
+flat timing, four sessions         3 of 4 pass      not run           4 of 4 pass
+``clk`` skew, SS / FF              85.0 / 62.3 ps   not run           50.0 / 42.3 ps
+trunk pieces over 1 um, top        31, 6.9 um       56, 16.1 um       56, 16.1 um
+================================== ================ ================= ==============
 
 What is left: the clock trunk rule at both levels and on the merged layout,
 and the top's own IR check at its bumps. The build is not one uninterrupted
