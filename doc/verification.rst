@@ -121,4 +121,9 @@ Known limits
   would cost about 10 s of ring traffic.
 * Lost low bits of the refill headroom subtract stay invisible, because the
   marking stage clamps at the burst again.
-* Gate-level simulation has not been run yet.
+* Gate-level simulation runs in sign-off's ``gatesim`` group: the bench's tests
+  pass on the synthesized and the final netlist of each level from three random
+  starts and from all ones (14 items at the partition in run pipe-final-3, 22
+  at the top in run top-final-4). ``make scan-shift`` shifts every chain of the
+  routed netlists with the kit's cell models. No simulation with back-annotated
+  delays has been run.
