@@ -33,6 +33,11 @@ gcells, with M1 to M5 guides only in the gcell of the pin, and the detailed
 router runs it on M4 outside its guides with no other net present. So the
 pieces do not come from competition with the signal nets, and routing order
 does not move them; removing the lower guides is refused by the router.
-Whether the M6 power straps and reserved tracks leave too few M6 tracks in
-such rows has not been checked. The experiment changed nothing in the flow; the
-rule stays open.
+In that gcell row (y 12.54 to 13.11 um) a VDD strap on M6 covers y 12.633 to
+12.921 um and a reserved track y 13.056 to 13.088 um, which takes seven of the
+row's nine M6 tracks, either covered or too close to the strap; the global
+route counts what is left as room for the trunk, and the detailed router does
+not use it. Only this row was read. A next attempt would keep the trunk's
+global route off gcells whose M6 or M5 is mostly taken by the supply grid and
+the reserved tracks. The experiment changed nothing in the flow; the rule stays
+open.
