@@ -25,6 +25,7 @@ pipe-final-3      lir_pipe    sign-off      +10.0     0       +5.2 ff   0       
 top-final-3       lir_top     sign-off      +25.2     0       +10.0 ff  0          0     568.9 x 284.4 um, routed ECO, slew 1 pin
 top-final-4       lir_top     sign-off      +25.2     0       +10.0 ff  0          0     568.9 x 284.4 um, kept-wire check, PASS
 pipe-trunk-1      lir_pipe    trunk route   --        --      --        --         0     trunk nets routed alone, 31 pieces
+pipe-trunk-2      lir_pipe    trunk route   --        --      --        0          0     trunk route held back 0.4, 23 pieces
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -2,12 +2,21 @@
 # from the partition's global route, to see whether competition with signal nets drives them off
 # the trunk layers (run pipe-trunk-1). With TRIM set, the trunk nets' M2 to M4 guides are removed
 # as well, which the detailed router refuses (DRT-0218). Other nets lose their guides and stay
-# unrouted, so the database is for the layout rule check only.
+# unrouted, so the database is for the layout rule check only. ADJUST is described below.
 #   DESIGN=lir_pipe OUT=<copy of build/lir_pipe holding 6_groute.odb> \
 #     openroad -no_init -exit -threads 6 flow/experiments/trunk_first.tcl
 source flow/scripts/load.tcl
+source flow/scripts/clock_trunk.tcl
 open_checkpoint $out/6_groute.odb
 set block [ord::get_db_block]
+
+# With ADJUST set (0 to 1), route the trunk nets globally again with that share of each
+# trunk layer's capacity held back, so that gcells whose trunk tracks the supply straps and
+# reserved tracks mostly take are avoided (run pipe-trunk-2)
+if {[info exists ::env(ADJUST)]} {
+  foreach layer [split $clock_trunk_layers -] { set_global_routing_layer_adjustment $layer $::env(ADJUST) }
+  route_clock_trunk
+}
 
 set trunk {}
 foreach net [$block getNets] {
