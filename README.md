@@ -121,7 +121,7 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 33 pieces over 1 um in the partition (longest 8.9 um, on M4 at the south edge, where the partition's pins take the M5 tracks) and 56 at the top (longest 16.1 um, on the tree builder's nets under the taps); 337 on the merged layout. Three attempts so far (a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net, run pipe-trunk-1, which left as many pieces).
+- Clock trunk wiring below the permitted layers: 33 pieces over 1 um in the partition (longest 8.9 um, on M4 at the south edge, where the partition's pins take the M5 tracks) and 56 at the top (longest 16.1 um, on the tree builder's nets under the taps); 337 on the merged layout. Three attempts so far (a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net, run pipe-trunk-1, which left as many pieces). A fourth on a copy, the trunk's global route kept off rows that the supply grid and reserved tracks fill (run pipe-trunk-2), cut the partition's pieces from 31 to 23, longest 3.7 um, nearly all pin access; it is not in the flow yet.
 - The top's own IR check at its bumps reads 2.029% on VDD against the 2% share, worst at the supply pins of the east partitions `u_pipe7` and `u_pipe3`; sign-off, fed at every M9 pin, reads 1.52% at the same kind of place. No fix has been tried.
 - One `make signoff` from an empty build folder at one commit has not yet given both passes: the top's ECO stage was run again after the kept-wire check was added, and the sign-off figures were recorded outside `make signoff`.
 - The hand-off's comparison of the partition's timing model against flat timing, and release 1.0, are not yet made from these runs.
