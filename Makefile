@@ -20,6 +20,7 @@ SIGNOFF_CHECKS := pipe_signoff=lir_pipe-signoff \
                   top_signoff=lir_top-signoff \
                   pipe_ir=lir_pipe-ir \
                   top_ir=lir_top-ir \
+                  top_ir_bad=lir_top-ir-bad \
                   scan_shift=scan-shift \
                   scan_shift_bad=scan-shift-bad \
                   x_check=x-check \

@@ -210,3 +210,19 @@ $(TOP_OUT)/reports/ir_power_mw.txt: $(TOP_OUT)/4_place.odb $(PIPE_OUT)/reports/i
 
 lir_pipe-ir: $(PIPE_OUT)/reports/ir_power_mw.txt
 lir_top-ir: $(TOP_OUT)/reports/ir_power_mw.txt
+
+# The top's IR check with its east bumps missing, which must fail
+.PHONY: lir_top-ir-bad
+lir_top-ir-bad: $(TOP_OUT)/4_place.odb $(PIPE_OUT)/reports/ir_power_mw.txt
+	@mkdir -p $(TOP_OUT)/checks/ir_bad
+	@echo "== lir_top: IR with tests/cases/ir_bumps_west_only.tcl, expected to fail"
+	@if DESIGN=lir_top OUT=$(TOP_OUT)/checks/ir_bad CHECKPOINT=$(TOP_OUT)/4_place.odb CORNERS=tt \
+	    IR_CASE=tests/cases/ir_bumps_west_only.tcl THREADS=$(FLOW_THREADS) $(FLOW_OPENROAD) \
+	    flow/scripts/ir_report.tcl > $(TOP_OUT)/checks/ir_bad.log 2>&1; then \
+	  grep -E '^IR' $(TOP_OUT)/checks/ir_bad.log; \
+	  echo "== lir_top: IR passed with the east bumps missing"; exit 1; \
+	fi
+	@grep -E '^IR' $(TOP_OUT)/checks/ir_bad.log
+	@grep -q -F "IR drop over the 2.0% budget" $(TOP_OUT)/checks/ir_bad.log || \
+	  { tail -n 5 $(TOP_OUT)/checks/ir_bad.log; echo "== lir_top: the IR case failed for another reason"; exit 1; }
+	@echo "== lir_top: IR failed as expected"

@@ -65,7 +65,42 @@ foreach inst [$block getInsts] {
   set macro_total [expr {$macro_total + $watts}]
 }
 
-# Give each hardened partition the power that its own IR stage solved for
+# Give each hardened partition the power that its own IR stage solved for.
+#
+# The solver ties a block's current to one node at the middle of each supply pin shape, so a
+# partition's whole current entered its M6 pins along one line down its centre, and the top's
+# straps there read 2.029% (run top-final-4). Split each pin shape at the partition's M5 strap
+# pitch, where its own grid draws from the pin, so that the current enters along the pins.
+set pin_segment_um 2.7
+set db [ord::get_db]
+foreach {partition views} $hard_blocks {
+  set master [$db findMaster $partition]
+  set step [expr {round($pin_segment_um * [$db getDbuPerMicron])}]
+  set segments 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$x2 - $x1 >= $y2 - $y1} {
+          for {set x $x1} {$x + $step <= $x2} {incr x $step} {
+            odb::dbBox_create $mpin $layer $x $y1 [expr {$x + $step}] $y2
+            incr segments
+          }
+        } else {
+          for {set y $y1} {$y + $step <= $y2} {incr y $step} {
+            odb::dbBox_create $mpin $layer $x1 $y $x2 [expr {$y + $step}]
+            incr segments
+          }
+        }
+      }
+    }
+  }
+  if {$segments == 0} { error "no supply pin shape found on $partition" }
+  puts "IR: $partition supply pins split into $segments segments of $pin_segment_um um"
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne "lir_pipe"} continue
@@ -104,6 +139,12 @@ if {$design eq "lir_top"} {
     dict set source_options $net [list -vsrc $file]
     puts "IR: $net fed at $count bumps"
   }
+}
+
+# Apply a failing case when given
+if {[info exists ::env(IR_CASE)]} {
+  puts "IR: case $::env(IR_CASE)"
+  source $::env(IR_CASE)
 }
 
 # Solve each rail and compare its worst drop with the budget
