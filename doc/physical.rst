@@ -237,6 +237,20 @@ pins and to its own M5 and M6 grid in the spine. Power enters at bumps on a
 50 um pitch for each rail. The 3% static drop limit is shared as 1% inside a
 partition and 2% at the top, because the drops of the two levels add.
 
+The project's own IR check (``make lir_pipe-ir``, ``make lir_top-ir``) solves
+each level at TT with OpenROAD's power grid analysis, at a toggle rate of 0.1
+and the SRAM powers of the specification. The partition is fed at its M6 pins.
+The top is fed at its bumps, each rail on its own 50 um grid offset by half a
+pitch from the other, as 16 um pads on M9, and each copy draws the power that
+the partition's own check solved for. Note that the solver ties a hardened
+block's current to one node in the middle of each supply pin shape, which puts
+a partition's whole current on one line down its centre. The check therefore
+splits each supply pin shape of the partition, in its own session, at the
+partition's M5 strap pitch of 2.7 um, where the partition's grid draws from the
+pin (run top-ir-1). The solver still ties all of a copy's pin nodes together,
+so the top's figure treats each copy as one node; the partition's own check
+covers the drop inside it.
+
 Test
 ----
 

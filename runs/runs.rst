@@ -27,6 +27,7 @@ top-final-4       lir_top     sign-off      +25.2     0       +10.0 ff  0       
 pipe-trunk-1      lir_pipe    trunk route   --        --      --        --         0     trunk nets routed alone, 31 pieces
 pipe-trunk-2      lir_pipe    trunk route   --        --      --        0          0     trunk route held back 0.4, 23 pieces
 top-trunk-1       lir_top     trunk route   --        --      --        0          0     trunk route held back 0.4, 39 pieces
+top-ir-1          lir_top     IR check      --        --      --        --         --    partition pins split, VDD 0.203%
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
