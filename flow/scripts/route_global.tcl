@@ -125,6 +125,24 @@ puts "Global route after repair: overflow $overflow"
 # Report
 estimate_parasitics -global_routing
 report_corner_slack 6_groute
+
+# Repair setup again if the new route misses it. Legalization moves repair buffers that land
+# over a partition by up to 67 um, and the route is redone, so paths that met after the first
+# repair can miss again (run top-final-5: +5.7 ps before repair, -15.3 ps after, on three scan
+# outputs).
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement -max_displacement {2500 500}
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  global_connect
+  set overflow [route_overflow -allow_congestion -congestion_report_file $out/reports/6_groute_congestion.rpt]
+  puts "Global route after the second repair: overflow $overflow"
+  estimate_parasitics -global_routing
+  report_corner_slack 6_groute
+}
 report_stage_timing 6_groute
 
 # Stop unless overflow is zero and setup nearly met
