@@ -28,6 +28,7 @@ pipe-trunk-1      lir_pipe    trunk route   --        --      --        --      
 pipe-trunk-2      lir_pipe    trunk route   --        --      --        0          0     trunk route held back 0.4, 23 pieces
 top-trunk-1       lir_top     trunk route   --        --      --        0          0     trunk route held back 0.4, 39 pieces
 top-ir-1          lir_top     IR check      --        --      --        --         --    partition pins split, VDD 0.203%
+top-final-5       lir_top     global route  -15.3     -19.6   -5.9 ff   0          --    empty build folder, stopped at the gate
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
