@@ -385,7 +385,7 @@ interface both ways in ``func``: through the models, as sign-off does, and flat,
 with the partition's netlist and SPEF under each copy. The flat session takes
 its port delays from the same reference register as the top's sign-off. Each
 figure is the worst slack over the paths through the interface's pins in all
-eight copies, from the databases of runs pipe-final-3 and top-final-4 and the
+eight copies, from the databases of runs pipe-final-4 and top-final-6 and the
 hand-off's SPEF.
 
 Setup:
@@ -393,11 +393,11 @@ Setup:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +645.6 ps   +607.3 ps   +883.8 ps   +852.6 ps
-results out of the partitions      +539.7 ps   +528.6 ps   +741.2 ps   +732.4 ps
-time base and resets into them     +149.7 ps   +104.5 ps   +500.8 ps   +475.3 ps
-ring between nodes                 +9,322.9 ps +9,296.2 ps +9,572.7 ps +9,552.4 ps
-scan into and out of them          +25.2 ps    +21.5 ps    +223.5 ps   +221.8 ps
+descriptors into the partitions    +637.4 ps   +598.8 ps   +883.0 ps   +852.9 ps
+results out of the partitions      +537.0 ps   +532.0 ps   +747.3 ps   +745.9 ps
+time base and resets into them     +180.9 ps   +136.7 ps   +521.1 ps   +496.5 ps
+ring between nodes                 +9,313.8 ps +9,279.4 ps +9,559.0 ps +9,536.2 ps
+scan into and out of them          +25.3 ps    +21.3 ps    +202.0 ps   +199.9 ps
 ================================== =========== =========== =========== ===========
 
 Hold:
@@ -405,18 +405,19 @@ Hold:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +90.5 ps    +80.2 ps    +35.8 ps    +26.9 ps
-results out of the partitions      +49.7 ps    +35.5 ps    +19.6 ps    +12.6 ps
-time base and resets into them     +148.6 ps   +159.0 ps   +88.9 ps    +93.0 ps
-ring between nodes                 +168.9 ps   +161.8 ps   +85.6 ps    +81.9 ps
-scan into and out of them          +95.7 ps    +96.4 ps    +49.1 ps    +52.5 ps
+descriptors into the partitions    +87.4 ps    +75.1 ps    +33.1 ps    +24.1 ps
+results out of the partitions      +50.6 ps    +36.7 ps    +21.4 ps    +14.3 ps
+time base and resets into them     +134.3 ps   +140.9 ps   +71.1 ps    +69.3 ps
+ring between nodes                 +170.6 ps   +163.4 ps   +89.3 ps    +85.6 ps
+scan into and out of them          +97.7 ps    +99.8 ps    +50.0 ps    +51.6 ps
 ================================== =========== =========== =========== ===========
 
-Every interface passes both ways at both corners. The models are still
-optimistic on most interfaces: at SS they give 45.2 ps more setup slack than
-flat timing on the time base and resets, 38.3 ps more on descriptors and 3.7 ps
-more on scan; at FF they give 8.9 ps more hold slack on descriptors and 7.0 ps
-more on results. Leave at least 46 ps of setup and 9 ps of hold on these
-interfaces when you time the block through the models, or time it flat. In runs
-pipe-final-1 and top-final-1 the models gave up to 69 ps more setup slack at SS
-and 9.4 ps more hold slack at FF, and flat timing missed on scan and results.
+Every interface passes both ways at both corners. The models are optimistic on
+most interfaces: at SS they give 44.2 ps more setup slack than flat timing on
+the time base and resets, 38.6 ps more on descriptors, 34.4 ps more on the ring
+and 4.0 ps more on scan, and 13.9 ps more hold slack on results; at FF they give
+9.0 ps more hold slack on descriptors and 7.1 ps more on results. Leave at least
+45 ps of setup and 14 ps of hold on these interfaces when you time the block
+through the models, or time it flat. In runs pipe-final-1 and top-final-1 the
+models gave up to 69 ps more setup slack at SS and 9.4 ps more hold slack at
+FF, and flat timing missed on scan and results.

@@ -141,15 +141,15 @@ where the generic tree took 550. The top's own registers spread 81 ps at SS in
 that run, because two registers sit 30 ps early and the reset synchronizer
 120 um up the middle channel 25 ps late.
 
-Runs top-final-4 and pipe-final-3 (the clock tree of top-final-3) spend the
-budget as follows: the eight ``clk`` pins within 1.4 ps of each other (282.8
-to 284.2 ps at SS at the clock tree stage) and the eight ``ring_clk`` pins
-within 6.2 ps; the branches within 8.1 ps at SS and 9.8 ps at FF; each copy's
-``clk`` registers within 29.7 ps at SS and 24.4 ps at FF, and the top's own
-within 32.7 ps and 25.4 ps, in the flat session of ``make check-skew``; the
-top's port registers within 16.4 ps of their mean at SS in sign-off. Over all
-nine blocks ``clk`` spreads 50.0 ps at SS and 42.3 ps at FF, and ``ring_clk``
-49.0 ps and 34.8 ps.
+Runs top-final-6 and pipe-final-4 spend the budget as follows: the eight
+``clk`` pins within 1.2 ps of each other (283.0 to 284.2 ps at SS at the clock
+tree stage) and the eight ``ring_clk`` pins within 18.3 ps (``u_pipe7`` at
+311.8 ps, the others 324.4 to 330.1 ps); the ``clk`` branches within 11.3 ps at
+SS and 11.5 ps at FF; each copy's ``clk`` registers within 29.9 ps at SS and
+23.1 ps at FF, and the top's own within 34.6 ps and 25.3 ps, in the flat
+session of ``make check-skew``; the top's ``clk`` port registers within
+18.1 ps of their mean at SS in sign-off. Over all nine blocks ``clk`` spreads
+55.6 ps at SS and 41.7 ps at FF, and ``ring_clk`` 57.1 ps and 39.5 ps.
 
 Back end
 --------
@@ -170,8 +170,9 @@ stage      what it does
            margin)
 6_groute   reserved M6 and M7 tracks blocked, global route with no overflow
            allowed, slew repair to 20% under each limit, setup and hold
-           repair, a stop unless setup is within 10 ps, then the clock trunk
-           nets routed again on the trunk layers alone
+           repair, repeated once if the route after it misses setup, a stop
+           unless setup is within 10 ps, then the clock trunk nets routed
+           again on the trunk layers alone with 0.4 of them held back
 7_droute   detailed route, which must end with no violation
 7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
            to 10% under each limit, at the top setup repair to 5 ps, hold

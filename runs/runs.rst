@@ -29,6 +29,8 @@ pipe-trunk-2      lir_pipe    trunk route   --        --      --        0       
 top-trunk-1       lir_top     trunk route   --        --      --        0          0     trunk route held back 0.4, 39 pieces
 top-ir-1          lir_top     IR check      --        --      --        --         --    partition pins split, VDD 0.203%
 top-final-5       lir_top     global route  -15.3     -19.6   -5.9 ff   0          --    empty build folder, stopped at the gate
+pipe-final-4      lir_pipe    sign-off      +11.6     0       +5.3 ff   0          0     release 1.0, empty build folder, PASS
+top-final-6       lir_top     sign-off      +25.3     0       +9.4 ff   0          0     release 1.0, empty build folder, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
