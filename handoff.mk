@@ -7,7 +7,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Runs that made the databases; name the release run here when it replaces them
-HANDOFF_RUNS := pipe-final-3 top-final-4
+HANDOFF_RUNS := pipe-final-4 top-final-6
 
 # The kit has one set of extraction rules, with one model, so every corner is extracted
 # with it, as sign-off does

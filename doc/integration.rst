@@ -8,9 +8,10 @@ logic in the spine between the rows. You place the two blocks, feed them
 clocks, resets, descriptors and the control ring, route results away, and
 connect their scan chains and supplies. This page gives what you need for that.
 
-Every figure names the run that made it. The current runs are pipe-final-3 for
-the partition and top-final-4 for the top (see the table of runs), both
-SIGNOFF PASS; their figures will be replaced by those of the release run. A figure marked *est.*
+Every figure names the run that made it. The figures are those of release
+1.0: run pipe-final-4 for the partition and top-final-6 for the top, both
+SIGNOFF PASS, from one ``make signoff`` in an empty build folder (run
+release-1; see the table of runs). A figure marked *est.*
 rests on the partition's abstract and timing models, as every figure of the
 top timed alone does, or on the SRAMs' timing views, which the kit gives at
 the typical corner only.
@@ -82,7 +83,7 @@ north  clocks, resets, ring, test, scan  148   M5, M7         x 280.236-289.744 
                                                                                  M7 0.064 um
 ====== ================================= ===== ============== ================== =============
 
-The figures are from the DEF of run top-final-4. Along the north edge, from
+The figures are from the DEF of run top-final-6. Along the north edge, from
 west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``, ``ring_clk``, ``ring_rst_n``, then the ring input and
 the ring output.
@@ -98,7 +99,7 @@ are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
 58.140 um, results from 73.068 to 128.556 um, and the clock, reset, ring, test
 and scan pins between them. Its supply pins are 19 VDD and 19 VSS straps on M6.
 The abstract blocks M1 to M6 over the whole outline. The copies stand as
-follows (run top-final-4):
+follows (run top-final-6):
 
 ============================== =========== ===========
 copies                         origin y    orientation
@@ -121,19 +122,19 @@ partition pins and to a tap for the top's own registers nearest that column.
 The taps are balanced against the partition pins plus the partition's own
 insertion at SS, the middle of the minimum and maximum clock tree paths in
 its timing model, and the branches are reported at SS and FF. In run
-top-final-4 (whose clock tree is that of top-final-3) the eight ``clk`` pins
-arrive at 282.8 to 284.2 ps at SS and 170.4 to 171.6 ps at FF at the clock tree
-stage, the eight ``ring_clk`` pins at 324.4 to 330.6 ps and 193.3 to 196.4 ps,
-and the ``clk`` branches lie within 8.1 ps at SS and 9.8 ps at FF.
+top-final-6 the eight ``clk`` pins arrive at 283.0 to 284.2 ps at SS and 170.6
+to 171.6 ps at FF at the clock tree stage, the eight ``ring_clk`` pins at 311.8
+to 330.1 ps and 186.0 to 195.9 ps, and the ``clk`` branches lie within 11.3 ps
+at SS and 11.5 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     202.6 / 242.0 ps         432.1 ps *est.*       447.6 to 497.7 ps
-TT     150.9 / 183.5 ps         322.3 ps *est.*       not run
-FF     120.8 / 150.1 ps         259.6 ps *est.*       264.8 to 307.1 ps
+SS     202.3 / 243.9 ps         438.0 ps *est.*       449.8 to 505.5 ps
+TT     151.1 / 184.0 ps         326.4 ps *est.*       not run
+FF     121.2 / 149.5 ps         262.8 ps *est.*       269.6 to 311.3 ps
 ====== ======================== ===================== ==========================
 
 Insertion of ``ring_clk``:
@@ -141,20 +142,20 @@ Insertion of ``ring_clk``:
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     124.3 / 150.4 ps         390.0 ps *est.*       408.1 to 457.1 ps
-TT     94.1 / 116.5 ps          293.3 ps *est.*       not run
-FF     76.8 / 97.3 ps           238.6 ps *est.*       249.1 to 283.9 ps
+SS     122.8 / 149.7 ps         380.8 ps *est.*       394.5 to 451.5 ps
+TT     93.1 / 116.2 ps          286.6 ps *est.*       not run
+FF     76.0 / 97.2 ps           233.3 ps *est.*       240.8 to 280.3 ps
 ====== ======================== ===================== ==========================
 
 The partition columns are the minimum and maximum clock tree paths of the
-timing models of run pipe-final-3, from the partition's clock pin. The top
-columns are from the sign-off run of top-final-4, as the mean arrival at the
+timing models of run pipe-final-4, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-6, as the mean arrival at the
 top's port registers (1,066 for ``clk``, 34 for ``ring_clk``), which the port
 budgets below count from. The flat columns are from ``make check-skew`` on run
-top-final-4 with the partition of pipe-final-3: the late arrival, with its 5%
+top-final-6 with the partition of pipe-final-4: the late arrival, with its 5%
 derate, at every register and SRAM clock pin of the top and of the eight
-copies. The spread of ``clk`` over the block is 50.0 ps at SS and 42.3 ps at
-FF, and of ``ring_clk`` 49.0 ps and 34.8 ps, within the 100 ps budget.
+copies. The spread of ``clk`` over the block is 55.6 ps at SS and 41.7 ps at
+FF, and of ``ring_clk`` 57.1 ps and 39.5 ps, within the 100 ps budget.
 
 Port budgets
 ------------
@@ -239,10 +240,9 @@ number is odd.
 53                    ``ring_clk`` the top's own                 579
 ===================== ============ ============================= ========================
 
-Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-3 and
-top-final-3 (top-final-4 keeps that run's chains), and ``make scan-shift``
-shifted through all 54 chains of the routed netlists of pipe-final-3 and
-top-final-3 on those lengths. Only ``func`` and ``shift`` are signed off. Capture,
+Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-4 and
+top-final-6, and ``make scan-shift`` shifted through all 54 chains of their
+routed netlists on those lengths (run release-1). Only ``func`` and ``shift`` are signed off. Capture,
 with ``test_mode`` high and ``scan_en`` low, is not timed.
 
 Reserved tracks
@@ -259,8 +259,8 @@ M7    vertical    0.064 um     0.016 um       0.016 + 0.256 n um    the top (the
                                                                     has no M7)
 ===== =========== ============ ============== ===================== =========================
 
-Run top-final-4 found no wire on any of the top's 1,112 reserved M6 and 2,223
-reserved M7 tracks, and run pipe-final-3 none on the partition's 411; the
+Run top-final-6 has no wire on any of the top's 1,112 reserved M6 and 2,223
+reserved M7 tracks, and run pipe-final-4 none on the partition's 411; the
 merged check found none on the top's grid in all eight copies.
 
 Inside the block the partitions keep the top's grid. A partition's reserved M6
@@ -295,10 +295,10 @@ Both sign-off runs solve it at TT with ideal supplies at the level's own pins
 ===== ========================= ========================= =============== ========================
 rail  partition, 1% share       top, 2% share             used of 3%      run
 ===== ========================= ========================= =============== ========================
-VDD   0.577% (4.04 mV) *est.*   1.525% (10.7 mV) *est.*   2.102% *est.*   pipe-final-3,
-                                                                          top-final-4 sign-off
-VSS   0.588% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-3,
-                                                                          top-final-4 sign-off
+VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-4,
+                                                                          top-final-6 sign-off
+VSS   0.588% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-4,
+                                                                          top-final-6 sign-off
 ===== ========================= ========================= =============== ========================
 
 The partition's figure rests on its sign-off power of 39.4 mW at TT, of which
@@ -306,12 +306,14 @@ sign-off gives 33.8 mW to the SRAMs, whose power comes from their typical
 views. The top's figure counts the top's own 11.4 mW and the eight copies at
 the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.9 mW in
 all. Fed at the M9 pins, its worst drops are on VDD at ``u_pipe6`` and on VSS
-at ``u_pipe5``. The project's own IR check (``make lir_top-ir``), which feeds
-each rail at its 66 bumps on the 50 um pitch instead of at every M9 pin, reads
-2.029% on VDD and 1.729% on VSS on the placed grid of top-final-4, with its
-power at placement and the copies at their own IR check's 39.8 mW, over the 2%
-share on VDD (see open items); with it and the partition's sign-off figure, VDD
-would use 2.61% of the 3%.
+at ``u_pipe5``, where sign-off puts each copy's current in the middle of the
+copy. The project's own IR check (``make lir_top-ir``) feeds each rail at its
+66 bumps on the 50 um pitch instead of at every M9 pin, and spreads each copy's
+current along its M6 supply pins, as the partition draws it. On the placed grid
+of top-final-6, with its power at placement and the copies at their own IR
+check's 39.8 mW, it reads 0.196% on VDD and 0.213% on VSS (run release-1). It
+ties each copy's pins together, so it treats a copy as one node, and a fixed
+spread of the current under a copy would read more (run top-ir-1).
 
 Layers
 ------
@@ -345,8 +347,8 @@ The hand-off's ``rules/`` folder holds the scripts that apply them and those
 that check them, and the hand-off's ``README.txt`` gives the commands. From the repository,
 ``make check-layout-rules-lir_pipe`` and ``make check-layout-rules-lir_top``
 check each level's final database, and ``make check-layout-rules-merged``
-the top with the partition's layout in each copy. Run pipe-final-3 keeps the
-padding beside all 466 padded cells of the partition, run top-final-4 beside
+the top with the partition's layout in each copy. Run pipe-final-4 keeps the
+padding beside all 466 padded cells of the partition, run top-final-6 beside
 all 477 of the top, and the merged layout beside all 4,205.
 
 Open items
@@ -359,15 +361,12 @@ found.
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             partition 33 pieces over 1 um below M5,       pipe-final-3,
-                               longest 8.9 um; top 56 below M6, longest      top-final-4
-                               16.1 um; merged layout 337
-IR drop at the top's bumps     2.029% on VDD against the top's 2% share,     top-final-4
-                               from ``make lir_top-ir``; sign-off at the M9
-                               pins reads 1.52%
-one uninterrupted build        the top's ECO stage was run again after a     top-final-4
-                               script was added, and the sign-off figures
-                               were recorded outside ``make signoff``
+clock trunk layers             partition 17 pieces over 1 um below M5,       pipe-final-4,
+                               longest 3.1 um; top 46 below M6, longest      top-final-6
+                               21.2 um; merged layout 199
+repeatability                  two builds of the partition from the same     top-final-5,
+                               inputs differed after the detailed route      pipe-final-4
+                               (ECO setup +15.0 and +11.6 ps)
 top's own logic                34% above its planned size, mostly the 24     top-final-1
                                counter pairs
 SRAM layouts and views         empty cells in the GDS, timing views at TT    all

@@ -74,7 +74,7 @@ layout rules, top                       **FAIL** trunk: 46 pieces over 1 um belo
                                         21.196 um; reserved tracks and padding pass
 layout rules, merged layout             **FAIL** trunk: 199 pieces; 8 copies on the top's
                                         reserved grid, tracks and padding pass
-every failing case                      fails as it must (7 cases)
+every failing case                      fails as it must (10 cases)
 ======================================= ======================================================
 
 The trunk rule stays open in ``signoff/pending`` after five attempts. Holding

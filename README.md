@@ -11,57 +11,54 @@ has about 191,000 cells and 56 SRAM macros.
 
 ![lir_top routed: eight partitions in two rows with their SRAMs, the spine between them](runs/lir_top_small.png)
 
-The picture is the routed top of run top-final-4 with the partition of run
-pipe-final-3 in every copy: partitions pale blue with their SRAM macros in
+The picture is the routed top of run top-final-6 with the partition of run
+pipe-final-4 in every copy: partitions pale blue with their SRAM macros in
 orange, the top's own cells green in the spine and channels, and the clock
 H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 `runs/lir_pipe_final.png` for the partition), drawn by `make pictures`.
 
 ## Status
 
-**Both levels are SIGNOFF PASS**: the partition in run pipe-final-3 and the top
-in run top-final-4, built on that partition's views and GDS, with sign-off's
-`levels` check reading the partition's passing run on the GDS inside the top.
-Flat timing passes at SS and FF in `func` and `shift`, and skew through the
-hierarchy is within 100 ps for both clocks. Two of the project's own checks
-still fail and are listed in `signoff/pending`: clock trunk wiring below the
-permitted layers at both levels, and the top's own IR check fed at its bumps,
-2.029% against its 2% share. Release 1.0 has not been made.
+**Release 1.0 is commit 2f9ced5.** From a fresh clone with an empty build
+folder, one `make signoff` built the partition (run pipe-final-4), its views,
+and the top on exactly those views (run top-final-6), ran sign-off at both
+levels and the project's own checks, in 9,935 s on 14 threads. `make handoff`
+and `signoff run --release` at both levels followed (run release-1).
 
-The partition and the top through its detailed route come from one
-`make signoff` from an empty build folder at commit cb61b93. The top's ECO
-stage onward was then run again at commit 45db362, which added a check of the
-kept wires to it, and both sign-off runs were made with `--record` outside
-`make signoff`, because the figures had moved from those recorded. One
-uninterrupted `make signoff` at one commit has not yet given this result.
-The figures below come from those runs; records are in `runs/`.
+**Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
+with sign-off's `levels` check reading the partition's passing run on the GDS
+inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
+that keeps clock trunk wiring on its permitted layers, at the partition, at the
+top and on the merged layout. It stays open in `signoff/pending` after five
+attempts. Every figure below comes from run release-1 at commit 2f9ced5;
+records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, top | at least 6,664 M descriptors/s | 6,666.7 | top bench `workload` |
 | throughput, partition | at least 833 M descriptors/s | 833.3 | partition bench `workload` |
 | pin-to-pin latency | at most 16 cycles, fixed | 13 for every descriptor | top bench, every run |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function-lir_top` |
-| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function-lir_pipe` |
-| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | `make function-*`, in CI |
-| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,290 at synthesis | pipe-final-3 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,151 at synthesis | top-final-3 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-3, top-final-4 |
-| setup at SS | slack 0 or better at sign-off | partition +10.0 ps, top +25.2 ps | pipe-final-3, top-final-4 sign-off |
-| hold at SS, TT and FF | slack 0 or better | partition +5.0 ps, top +10.0 ps, both at FF | pipe-final-3, top-final-4 sign-off |
-| slew | at most 0.32 ns at every corner | partition worst 0.272 ns, top worst 0.307 ns, at SS | pipe-final-3, top-final-4 sign-off |
-| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 34.0 ps and 11.7 ps; top 27.9 ps and 16.4 ps | pipe-final-3, top-final-4 sign-off |
-| SLVT share | at most 25% of cells | partition 3.92% of 26,330 cells, top 0.88% of 25,684 | `make check-slvt-lir_*`, pipe-final-3, top-final-4 |
-| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, pipe-final-3 |
-| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, top-final-4 |
-| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 50.0 ps at SS and 42.3 ps at FF; `ring_clk` 49.0 and 34.8 ps | `make check-skew`, top-final-4 with pipe-final-3 |
-| flat timing, both corners and modes | slack 0 or better | `func` SS setup +10.0 ps, FF hold +9.2 ps; `shift` SS setup +638.2 ps, FF hold +10.0 ps | `make check-flat-timing`, top-final-4 with pipe-final-3 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 33 pieces over 1 um below M5, longest 8.9 um; top 56 below M6, longest 16.1 um; merged layout 337** | `make check-layout-rules-*`, pipe-final-3, top-final-4 |
-| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | pipe-final-3, top-final-4 |
-| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | pipe-final-3, top-final-4 |
-| static IR drop | 1% partition, 2% top | sign-off: partition 0.577% VDD and 0.588% VSS at 39.4 mW; top 1.52% VDD and 1.21% VSS with the copies. Own checks at the bumps: partition 0.617% and 0.534%; **top 2.029% VDD** and 1.729% VSS | pipe-final-3, top-final-4 sign-off; `make lir_*-ir` |
-| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains | `make scan-shift`, pipe-final-3, top-final-3 |
-| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks)** | pipe-final-3, top-final-4, with `--record` |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | top-final-6 sign-off |
+| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | pipe-final-4 sign-off |
+| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | pipe-final-4, top-final-6 sign-off |
+| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | pipe-final-4 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-final-6 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-4, top-final-6 |
+| setup at SS | slack 0 or better at sign-off | partition +11.6 ps, top +25.3 ps | pipe-final-4, top-final-6 sign-off |
+| hold at SS, TT and FF | slack 0 or better | partition +5.3 ps, top +9.4 ps, both at FF | pipe-final-4, top-final-6 sign-off |
+| slew | at most 0.32 ns at every corner | partition worst 0.273 ns, top worst 0.312 ns, at SS | pipe-final-4, top-final-6 sign-off |
+| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 34.9 ps and 11.0 ps; top 31.7 ps and 18.1 ps | pipe-final-4, top-final-6 sign-off |
+| SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 0.93% of 25,513 | `make check-slvt-lir_*`, release-1 |
+| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-1 |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-1 |
+| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 55.6 ps at SS and 41.7 ps at FF; `ring_clk` 57.1 and 39.5 ps | `make check-skew`, release-1 |
+| flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.7 ps, FF hold +5.7 ps; `shift` SS setup +629.2 ps, FF hold +9.4 ps | `make check-flat-timing`, release-1 |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 17 pieces over 1 um below M5, longest 3.1 um; top 46 below M6, longest 21.2 um; merged layout 199** | `make check-layout-rules-*`, release-1 |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-1 |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-1 |
+| static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.588% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.196% and 0.213% at its bumps | pipe-final-4, top-final-6 sign-off; `make lir_*-ir`, release-1 |
+| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-1 |
+| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | pipe-final-4, top-final-6, in `make signoff` and with `--release` |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). No
@@ -93,7 +90,7 @@ Other targets:
 | `make lir_pipe-views` | the routed partition's abstract and one timing model per corner |
 | `make lir_pipe-gds`, `make lir_top-gds` | a level's clock tree, routing, routed ECO, fill, final checks and GDS |
 | `make lir_pipe-signoff`, `make lir_top-signoff` | the whole sign-off run of a level |
-| `make lir_pipe-ir`, `make lir_top-ir` | the static IR drop of each level against its share |
+| `make lir_pipe-ir`, `make lir_top-ir` | the static IR drop of each level against its share; `make lir_top-ir-bad` must fail with the east bumps missing |
 | `make scan-shift` | the scan shift simulation of every chain of both placed levels |
 | `make signoff` | both levels through GDS, their sign-off runs and the project's own checks with their failing cases; it runs outside CI |
 | `make vectors` | the reference model's scenarios in `tests/cases` |
@@ -121,10 +118,10 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 33 pieces over 1 um in the partition (longest 8.9 um, on M4 at the south edge, where the partition's pins take the M5 tracks) and 56 at the top (longest 16.1 um, on the tree builder's nets under the taps); 337 on the merged layout. Three attempts so far (a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net, run pipe-trunk-1, which left as many pieces). A fourth on a copy, the trunk's global route kept off rows that the supply grid and reserved tracks fill (run pipe-trunk-2), cut the partition's pieces from 31 to 23, longest 3.7 um, nearly all pin access; it is not in the flow yet.
-- The top's own IR check at its bumps reads 2.029% on VDD against the 2% share, worst at the supply pins of the east partitions `u_pipe7` and `u_pipe3`; sign-off, fed at every M9 pin, reads 1.52% at the same kind of place. No fix has been tried.
-- One `make signoff` from an empty build folder at one commit has not yet given both passes: the top's ECO stage was run again after the kept-wire check was added, and the sign-off figures were recorded outside `make signoff`.
-- The hand-off's comparison of the partition's timing model against flat timing, and release 1.0, are not yet made from these runs.
+- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 3.1 um) and 46 at the top (longest 21.2 um, on the tree builder's net under a tap); 199 on the merged layout. Five attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left is mostly pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap.
+- The detailed router's result is not repeatable on 14 threads: two builds of the partition from the same inputs differed after the detailed route (ECO setup +15.0 ps and +11.6 ps). A rebuild repeats the verdicts, and sign-off's `record` holds the main figures within 2%.
+- The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
+- The top's trunk route ends with an overflow of 2, left to the detailed router, and writes its congestion report into the working folder as `sta::path_group_names`. The global router drops the double-spacing rule of one tap net (`clknet_0_clk_tap_3`) to clear congestion.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 - The kit's SRAMs have no layout and timing views at TT only, so figures that rest on them are estimates.
 
@@ -147,7 +144,7 @@ fail on a broken input from `tests/cases/`.
 
 The merged check maps the routed partition through each copy's orientation
 and origin and applies the three rules in the top's coordinates against the
-top's track grid; on top-final-4 with pipe-final-3 the reserved tracks and
-padding passed in all eight copies and the trunk rule failed. Its failing case,
+top's track grid; in release-1 the reserved tracks and padding passed in all
+eight copies and the trunk rule failed. Its failing case,
 `tests/cases/merged_broken.tcl`, moves one mirrored copy by a track, runs M3 on
 a top net into a clock pin and crowds a clock gate.
