@@ -9,27 +9,27 @@ specification. Times are in cycles of the named clock.
 Top ports
 ---------
 
-=================== ===== ========== ==============================================
-port                dir   clock      function
-=================== ===== ========== ==============================================
-``clk``             in               core clock, 1.2 ns
-``ring_clk``        in               control ring clock, 10 ns, asynchronous
-``rst_n``           in    async      core reset, active low
-``ring_rst_n``      in    async      ring reset, active low
-``desc_valid[7:0]`` in    clk        one descriptor a cycle for each pipe
-``desc_data[767:0]``in    clk        pipe p in bits 96p+95 to 96p
-``res_valid[7:0]``  out   clk        one result for each descriptor
-``res_data[511:0]`` out   clk        pipe p in bits 64p+63 to 64p
-``ring_in_valid``   in    ring_clk   ring word valid
-``ring_in_data``    in    ring_clk   16-bit ring word
-``ring_out_valid``  out   ring_clk   ring word valid, after pipe 7
-``ring_out_data``   out   ring_clk   16-bit ring word
-``test_mode``       in    static     1 in scan test, bypasses the reset synchronizers
-``scan_en``         in    static     scan shift enable, also the clock gates' test enable
-``scan_in[53:0]``   in    clk, ring  chain 6p+c is chain c of pipe p; 48 to 52 the
-                                     top's core chains, 53 its ring chain
-``scan_out[53:0]``  out   clk, ring  as ``scan_in``
-=================== ===== ========== ==============================================
+==================== ===== ========== ==============================================
+port                 dir   clock      function
+==================== ===== ========== ==============================================
+``clk``              in               core clock, 1.2 ns
+``ring_clk``         in               control ring clock, 10 ns, asynchronous
+``rst_n``            in    async      core reset, active low
+``ring_rst_n``       in    async      ring reset, active low
+``desc_valid[7:0]``  in    clk        one descriptor a cycle for each pipe
+``desc_data[767:0]`` in    clk        pipe p in bits 96p+95 to 96p
+``res_valid[7:0]``   out   clk        one result for each descriptor
+``res_data[511:0]``  out   clk        pipe p in bits 64p+63 to 64p
+``ring_in_valid``    in    ring_clk   ring word valid
+``ring_in_data``     in    ring_clk   16-bit ring word
+``ring_out_valid``   out   ring_clk   ring word valid, after pipe 7
+``ring_out_data``    out   ring_clk   16-bit ring word
+``test_mode``        in    static     1 in scan test, bypasses the reset synchronizers
+``scan_en``          in    static     scan shift enable, also the clock gates' test enable
+``scan_in[53:0]``    in    clk, ring  chain 6p+c is chain c of pipe p; 48 to 52 the
+                                      top's core chains, 53 its ring chain
+``scan_out[53:0]``   out   clk, ring  as ``scan_in``
+==================== ===== ========== ==============================================
 
 Timing at the pins, in functional mode: descriptors arrive 480 ps after the
 clock, results must leave 540 ps before it, and ring ports have 4.0 ns outside.
@@ -143,27 +143,27 @@ inputs, active low, sampled by their own clock. ``time_tick`` is high for one
 cycle per tick, and a slot loaded in cycle n takes the number of cycles before
 n in which ``time_tick`` was high as its time. The pipe's latency is 11 cycles.
 
-================== ===== ========== ======================================
-port               dir   clock      function
-================== ===== ========== ======================================
-``clk``            in               core clock
-``ring_clk``       in               ring clock
-``rst_n``          in    clk        core reset, synchronous, active low
-``ring_rst_n``     in    ring_clk   ring reset, synchronous, active low
-``desc_valid``     in    clk        descriptor valid
-``desc_data[95:0]``in    clk        descriptor
-``res_valid``      out   clk        result valid
-``res_data[63:0]`` out   clk        result
-``time_tick``      in    clk        time base tick
-``ring_in_valid``  in    ring_clk   ring word valid
-``ring_in_data``   in    ring_clk   ring word
-``ring_out_valid`` out   ring_clk   ring word valid
-``ring_out_data``  out   ring_clk   ring word
-``test_mode``      in    static     scan test
-``scan_en``        in    static     scan shift enable
-``scan_in[5:0]``   in    clk, ring  chains 0 to 4 on clk, 5 on ring_clk
-``scan_out[5:0]``  out   clk, ring  as ``scan_in``
-================== ===== ========== ======================================
+=================== ===== ========== ======================================
+port                dir   clock      function
+=================== ===== ========== ======================================
+``clk``             in               core clock
+``ring_clk``        in               ring clock
+``rst_n``           in    clk        core reset, synchronous, active low
+``ring_rst_n``      in    ring_clk   ring reset, synchronous, active low
+``desc_valid``      in    clk        descriptor valid
+``desc_data[95:0]`` in    clk        descriptor
+``res_valid``       out   clk        result valid
+``res_data[63:0]``  out   clk        result
+``time_tick``       in    clk        time base tick
+``ring_in_valid``   in    ring_clk   ring word valid
+``ring_in_data``    in    ring_clk   ring word
+``ring_out_valid``  out   ring_clk   ring word valid
+``ring_out_data``   out   ring_clk   ring word
+``test_mode``       in    static     scan test
+``scan_en``         in    static     scan shift enable
+``scan_in[5:0]``    in    clk, ring  chains 0 to 4 on clk, 5 on ring_clk
+``scan_out[5:0]``   out   clk, ring  as ``scan_in``
+=================== ===== ========== ======================================
 
 Budgets at the partition pins, in functional mode: descriptor, tick and reset
 inputs arrive 700 ps after the clock, results must leave 700 ps before it, and

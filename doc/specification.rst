@@ -60,6 +60,7 @@ Result (64 bits, ``res_data``)
 
 Hash entry (64 bits; a table word holds two, entry 0 in bits 63:0 and entry 1
 in bits 127:64)
+
   ======== ============ ==================================================
   bits     field        meaning
   ======== ============ ==================================================

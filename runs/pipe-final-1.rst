@@ -1,5 +1,5 @@
 pipe-final-1: detailed route, routed ECO, GDS and sign-off of the partition
-==========================================================================
+===========================================================================
 
 This run continues pipe-route-1 from its global route: detailed route, two
 rounds of the routed ECO, fill, final checks, GDS, views and the whole

@@ -113,6 +113,7 @@ run was repeated on that GDS (SIGNOFF OPEN, 28 passed, hold open), and
 
     OPEN  levels       0 of 1 items passed, 26 s
             fail lir_pipe: build/signoff/lir_pipe/report.json says OPEN [open: listed at the block's level]
- The input slew misses sit on nets
+
+The input slew misses sit on nets
 that global routing took round the partitions after repair had sized them on
 estimates; the top has no routed ECO stage to repair them.

@@ -91,7 +91,8 @@ against 3,699 um2). A second whole run with ``--record``, after the slew
 row had entered ``signoff/pending``, renewed ``runs/signoff.csv`` and ended::
 
     SIGNOFF OPEN lir_top (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
- LVS, DRC, routing, clocks (port skew included),
+
+LVS, DRC, routing, clocks (port skew included),
 crossings, equivalence, the bench, mutants and coverage pass.
 
 What is left: the tie net and the other slew pins, the scan output, and the

@@ -1,5 +1,5 @@
 top-route-1: first clock tree and global route of the top
-========================================================
+=========================================================
 
 The top was placed again on the timing models of the routed partition and
 taken through its clock tree and global route. Both global routes overflowed,

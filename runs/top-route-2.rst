@@ -48,9 +48,9 @@ on M6 and M7 alone::
 
 Clock arrivals at global route, from the global route's parasitics:
 
-======================================= ================= =================
+======================================== ================= =================
 figure                                   top-final-1       top-route-2
-======================================= ================= =================
+======================================== ================= =================
 clk partition pins at SS                 about 470 ps      279.1 to 282.5 ps
 clk partition pins at FF                 not recorded      171.8 to 174.3 ps
 ring_clk partition pins at SS            not recorded      303.3 to 310.9 ps
@@ -60,7 +60,7 @@ delay buffers from balancing             514 and 36        33 and 1
 hold buffers at the clock tree stage     2,716             1,520
 setup WNS at global route (SS)           -7.1 ps           +8.2 ps
 hold WNS at global route (FF)            -1.4 ps           +7.1 ps
-======================================= ================= =================
+======================================== ================= =================
 
 The top-final-1 register range includes the partition pins themselves, which
 its report counted among the registers; the clock tree report now leaves them
