@@ -81,7 +81,16 @@ The trunk rule stays open in ``signoff/pending`` after five attempts. Holding
 back 0.4 of the trunk layers in the trunk's global route took the partition
 from 33 pieces (longest 8.9 um, pipe-final-3) to 17 (3.1 um), and the top from
 56 to 46, while the top's longest piece grew from 16.1 to 21.2 um on the tap net
-``clknet_0_clk_tap_0``.
+``clknet_0_clk_tap_0``. The same check on the top's databases of this run
+shows where the top's pieces come from::
+
+    7_droute.odb: FAIL trunk: 3504 pieces off M6-M7 on 140 trunk nets, 36 longer than 1.0 um (M2 1, M3 20, M4 4, M5 11), longest 2.860 um
+    7_eco.odb:    FAIL trunk: 3498 pieces off M6-M7 on 140 trunk nets, 46 longer than 1.0 um (M2 2, M3 22, M4 10, M5 12), longest 21.196 um
+
+After the detailed route every piece at the top is pin access under 3 um. The
+top's ECO routes its changed nets without routing the trunk again on its own
+layers, as the partition's ECO does, and so added ten pieces, among them
+``clknet_0_clk_tap_0`` wholly on M2 and M3 (21.1 um and 11.5 um).
 
 Found on the way, and not fixed:
 
