@@ -31,6 +31,7 @@ top-ir-1          lir_top     IR check      --        --      --        --      
 top-final-5       lir_top     global route  -15.3     -19.6   -5.9 ff   0          --    empty build folder, stopped at the gate
 pipe-final-4      lir_pipe    sign-off      +11.6     0       +5.3 ff   0          0     release 1.0, empty build folder, PASS
 top-final-6       lir_top     sign-off      +25.3     0       +9.4 ff   0          0     release 1.0, empty build folder, PASS
+top-trunk-2       lir_top     ECO route     +16.8     0       +9.4 ff   0          0     trunk guides again before the ECO, 46 pieces
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
