@@ -28,7 +28,8 @@ check-flat-timing:
 check-skew:
 	@$(flat_sta) skew skew
 
-# Flat timing must fail when a copy has no parasitics and when the core clock is too fast
+# Flat timing must fail when a copy has no parasitics, when the core clock is too fast and when
+# registers behind a clock gate have no capture edge
 check-flat-timing-bad:
 	@echo "== flat timing with the partition's parasitics under seven copies, expected to fail"
 	@if PIPE_COPIES="u_pipe0 u_pipe1 u_pipe2 u_pipe3 u_pipe4 u_pipe5 u_pipe6" SESSIONS=ss:func \
@@ -41,6 +42,11 @@ check-flat-timing-bad:
 	  echo "== the 1000 ps core clock passed the check"; exit 1; \
 	fi
 	$(call expect_flat_failure,flat_timing_bad_clock,tight clock,"Clocks: clk 1000 ps" "setup WNS -")
+	@echo "== flat timing with tests/cases/flat_gate_falling_only.sdc, expected to fail"
+	@if SESSIONS=ss:shift $(flat_sta) timing flat_timing_bad_gate tests/cases/flat_gate_falling_only.sdc; then \
+	  echo "== registers without a capture edge passed the check"; exit 1; \
+	fi
+	$(call expect_flat_failure,flat_timing_bad_gate,gate without rising edges,"unconstrained endpoints" "u_pipe3/")
 
 # Skew must fail with one register clocked late
 check-skew-bad:

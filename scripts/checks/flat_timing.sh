@@ -31,7 +31,7 @@ run_sessions() {
       PIPE_NETLIST=$PIPE_OUT/final/lir_pipe.v PIPE_SPEF=$PIPE_OUT/final/lir_pipe.spef \
       sta -no_init -no_splash -threads "$threads" -exit "$script" > "$log" 2>&1
     local status=$?
-    grep -E "^(note|Case|Clocks|Port|Register|Parasitics|Worst|  |FAIL|$title $corner)" "$log"
+    grep -E "^(note|Case|Clocks|Clock gates|Endpoints|Port|Register|Parasitics|Worst|  |FAIL|$title $corner)" "$log"
 
     # Pass only on a clean exit with a result line and no failure
     if [ $status -ne 0 ] || grep -q -E '^FAIL|; FAIL$' "$log"; then

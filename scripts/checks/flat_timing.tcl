@@ -5,6 +5,17 @@ source scripts/checks/flat_timing_session.tcl
 set clock_pins [register_clock_pins]
 puts "Register clock pins: [join [lmap {clock pins} $clock_pins {format "%s %d" $clock [llength $pins]}] {, }]"
 
+# Stop on any endpoint without a timing check
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set log [sta::redirect_string_end]
+if {[regexp -line {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $log -> count]} {
+  set names [lrange [regexp -all -inline -line {^  \S+$} $log] 0 2]
+  stop "$count unconstrained endpoints, such as [join [lmap name $names {string trim $name}] {, }]"
+}
+if {[string trim $log] ne ""} { stop "check_setup: unparsed report '[lindex [split [string trim $log] \n] 0]'" }
+puts "Endpoints: every one constrained"
+
 # Worst slack and total negative slack of each check
 set figures {}
 foreach {check side} {setup max hold min} {

@@ -61,7 +61,40 @@ source flow/scripts/libs.tcl
 suppress_msg 1212 1140
 set kit_corner [string toupper $corner]
 puts "Reading the $kit_corner libraries"
-foreach lib [concat [cell_libs $kit_corner] [macro_libs]] { quiet "read_liberty" [list read_liberty $lib] }
+
+# Read each sequential library through a copy whose clock gates' falling clock arc has no
+# condition. With that condition on ENA and SE, OpenSTA timed no register behind a gate whose SE
+# is held at 1: in shift, 3,828 endpoints of the partition alone were unconstrained.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+set liberty_copies [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] flat_timing_[pid]]
+file mkdir $liberty_copies
+foreach lib [concat [cell_libs $kit_corner] [macro_libs]] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set handle [open $lib rb]
+    if {[string match *.gz $lib]} { zlib push gunzip $handle }
+    set text [read $handle]
+    close $handle
+    set conditions 0
+    set lines {}
+    foreach line [split $text \n] {
+      if {[string trim $line] eq $gate_condition} {
+        incr conditions
+      } else {
+        lappend lines $line
+      }
+    }
+    set text [join $lines \n]
+    if {$conditions == 0} { stop "$lib: no clock gate arc with the condition '$gate_condition'" }
+    set lib [file join $liberty_copies [file rootname [file tail $lib]]]
+    if {![string match *.lib $lib]} { append lib .lib }
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "Clock gates: $conditions arc conditions removed in a copy of [file tail $lib]"
+  }
+  quiet "read_liberty" [list read_liberty $lib]
+}
+file delete -force $liberty_copies
 
 # Link the top over the partition's netlist. Physical-only cells (fill, taps) have no Liberty
 # and become empty black boxes; any other missing module stops the session.

@@ -52,7 +52,7 @@ records are in `runs/`.
 | partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-1 |
 | plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-1 |
 | skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 55.6 ps at SS and 41.7 ps at FF; `ring_clk` 57.1 and 39.5 ps | `make check-skew`, release-1 |
-| flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.7 ps, FF hold +5.7 ps; `shift` SS setup +629.2 ps, FF hold +9.4 ps | `make check-flat-timing`, release-1 |
+| flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.7 ps, FF hold +5.7 ps; `shift` SS setup +629.2 ps, FF hold +5.7 ps | `make check-flat-timing` on release-1's databases, run flat-shift-1 |
 | clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 17 pieces over 1 um below M5, longest 3.1 um; top 46 below M6, longest 21.2 um; merged layout 199** | `make check-layout-rules-*`, release-1 |
 | reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-1 |
 | padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-1 |
@@ -141,6 +141,12 @@ fail on a broken input from `tests/cases/`.
 | the same rules on the merged layout | `make check-layout-rules-merged` | the top's final database with the partition's final database in place of each of the eight copies |
 | no control output unknown after reset | `make x-check` | the RTL, four-state in Icarus |
 | scan shift through every chain | `make scan-shift` | both routed netlists with the kit's cell models |
+
+The flat session reads the kit's sequential libraries through a copy without
+the condition on the clock gate's falling clock arc. With that condition,
+OpenSTA gave the registers behind a gate no capture edge in `shift`, and 30,624
+endpoints went untimed (run flat-shift-1); the session now stops on any
+unconstrained endpoint.
 
 The merged check maps the routed partition through each copy's orientation
 and origin and applies the three rules in the top's coordinates against the
