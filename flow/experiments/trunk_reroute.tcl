@@ -1,7 +1,7 @@
-# Experiment, outside the flow: after the top's ECO route, destroy the wires of every trunk net
-# that runs more than 1 um off the trunk layers and route those nets again in a session of
-# their own, from the trunk guides. Run it on a copy of the top's build folder holding 7_eco.odb,
-# then eco_route.tcl and the layout rule check on that copy:
+# Experiment, outside the flow: after a level's ECO route, destroy the wires of every trunk net
+# that runs more than 1 um off the trunk layers, so that eco_route.tcl routes those nets again in
+# a session of its own, from the trunk guides (run top-trunk-3). Run it on a copy of the level's
+# build folder holding 7_eco.odb, then eco_route.tcl and the layout rule check on that copy:
 #   DESIGN=lir_top OUT=<copy> openroad -no_init -exit -threads 8 flow/experiments/trunk_reroute.tcl
 source flow/scripts/load.tcl
 source scripts/checks/layout_rules_common.tcl

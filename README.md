@@ -29,7 +29,7 @@ and `signoff run --release` at both levels followed (run release-1).
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
 that keeps clock trunk wiring on its permitted layers, at the partition, at the
-top and on the merged layout. It stays open in `signoff/pending` after five
+top and on the merged layout. It stays open in `signoff/pending` after seven
 attempts. Every figure below comes from run release-1 at commit 2f9ced5;
 records are in `runs/`.
 
@@ -118,7 +118,7 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 3.1 um) and 46 at the top (longest 21.2 um, on the tree builder's net under a tap); 199 on the merged layout. Five attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2).
+- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 3.1 um) and 46 at the top (longest 21.2 um, on the tree builder's net under a tap); 199 on the merged layout. Seven attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3).
 - The detailed router's result is not repeatable on 14 threads: two builds of the partition from the same inputs differed after the detailed route (ECO setup +15.0 ps and +11.6 ps). A rebuild repeats the verdicts, and sign-off's `record` holds the main figures within 2%.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
 - The top's trunk route ends with an overflow of 2, left to the detailed router, and writes its congestion report into the working folder as `sta::path_group_names`. The global router drops the double-spacing rule of one tap net (`clknet_0_clk_tap_3`) to clear congestion.
