@@ -33,6 +33,7 @@ pipe-final-4      lir_pipe    sign-off      +11.6     0       +5.3 ff   0       
 top-final-6       lir_top     sign-off      +25.3     0       +9.4 ff   0          0     release 1.0, empty build folder, PASS
 top-trunk-2       lir_top     ECO route     +16.8     0       +9.4 ff   0          0     trunk guides again before the ECO, 46 pieces
 top-trunk-3       both        ECO route     +16.2     0       +9.8 ff   0          0     trunk nets rerouted after the ECO, 27 then 35
+pipe-trunk-3      lir_pipe    detailed      +5.4      0       -1.9 ff   --         0     trunk alone behind blockages, then held, 5 pieces
 flat-shift-1      flat        flat timing   +11.7     0       +5.7 ff   --         --    gated registers timed in shift too
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
