@@ -8,7 +8,8 @@ way off the trunk layers but the pin's own via stack. The other nets must then
 be routed without the router ripping the trunk up again.
 
 Run. On a copy of the global route of release-1 (pipe-final-4),
-``flow/experiments/trunk_blocked.tcl`` set every other net's guides aside,
+``flow/experiments/trunk_blocked.tcl`` (``GUIDE_AREA=0``, ``WINDOW=0.4``) set
+every other net's guides aside,
 blocked M2 to M4 across the core outside windows of 0.4 um around the 862
 trunk pins (4,637 blockages a layer), routed the 220 trunk nets alone, dropped
 the blockages and restored the guides. It then copied each trunk net's wiring
