@@ -43,6 +43,9 @@ set clock_trunk_layers M6-M7
 # Trunk pins keep lower layers within this margin in um; a trunk pin under the M6 strap pair
 # needs the wider window (run top-trunk-4)
 set clock_trunk_window 0.5
+# Blocked inside the trunk guides' area only: across the core the router took 33 GB (run
+# top-trunk-4)
+set clock_trunk_blockage guides
 set reserved_layers {M6 M7}
 set reserved_every 4
 set track_pitch {M6 0.064 M7 0.064}

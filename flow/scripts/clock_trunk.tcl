@@ -59,10 +59,10 @@ proc route_clock_trunk {} {
 # The detailed router keeps a net inside the area of its guides but not on their layers, so it
 # runs short trunk hops on M2 to M4, and a trunk net that it rips up later can end on M2 under its
 # M6 guide (runs pipe-trunk-1, top-trunk-3). Route the trunk nets first and alone, with every
-# layer below the trunk layers blocked inside the trunk guides' area except in a window around
-# each trunk pin (clock_trunk_window, a level setting), then hold them as special nets, which the
-# router takes as fixed, while it routes the other nets. Blocking the whole core took 33 GB at
-# the top (run top-trunk-4).
+# layer below the trunk layers blocked across the core or inside the trunk guides' area
+# (clock_trunk_blockage) except in a window around each trunk pin (clock_trunk_window; both are
+# level settings), then hold them as special nets, which the router takes as fixed, while it
+# routes the other nets. Blocking the whole core took 33 GB at the top (run top-trunk-4).
 source scripts/checks/layout_rules_common.tcl
 
 # Find the trunk nets as the layout rule check does: every clock net above the last buffer level
@@ -93,7 +93,7 @@ proc band_spans {boxes y0 y1} {
 }
 
 proc route_trunk_blocked {} {
-  global clock_trunk_layers clock_trunk_window signal_layers out
+  global clock_trunk_layers clock_trunk_window clock_trunk_blockage signal_layers out
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set nets [trunk_nets]
@@ -122,13 +122,21 @@ proc route_trunk_blocked {} {
     }
   }
 
-  # Block the trunk guides' area outside the windows, band by band
-  set areas [lsort -unique [concat {*}[lmap net $nets {
-    lmap guide [$net getGuides] {
-      set box [$guide getBox]
-      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }]]]
+  # Block the core or the trunk guides' area (clock_trunk_blockage, a level setting) outside the
+  # windows, band by band
+  if {$clock_trunk_blockage eq "core"} {
+    set core [$block getCoreArea]
+    set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  } elseif {$clock_trunk_blockage eq "guides"} {
+    set areas [lsort -unique [concat {*}[lmap net $nets {
+      lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }]]]
+  } else {
+    error "clock_trunk_blockage is '$clock_trunk_blockage', not core or guides"
+  }
   set edges {}
   foreach box [concat $areas $windows] { lappend edges [lindex $box 1] [lindex $box 3] }
   set edges [lsort -integer -unique $edges]
@@ -156,7 +164,7 @@ proc route_trunk_blocked {} {
     foreach box $blocks { lappend obstructions [odb::dbObstruction_create $block $layer {*}$box] }
   }
   puts "Clock trunk: [llength $nets] nets, [llength $windows] pin windows of $clock_trunk_window um,\
-    [llength $obstructions] blockages below [lindex [split $clock_trunk_layers -] 0]"
+    [llength $obstructions] blockages below [lindex [split $clock_trunk_layers -] 0] ($clock_trunk_blockage)"
 
   # Route the trunk alone, then drop the blockages and give the other nets their guides back
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
