@@ -35,6 +35,8 @@ top-trunk-2       lir_top     ECO route     +16.8     0       +9.4 ff   0       
 top-trunk-3       both        ECO route     +16.2     0       +9.8 ff   0          0     trunk nets rerouted after the ECO, 27 then 35
 pipe-trunk-3      lir_pipe    detailed      +5.4      0       -1.9 ff   --         0     trunk alone behind blockages, then held, 5 pieces
 flat-shift-1      flat        flat timing   +11.7     0       +5.7 ff   --         --    gated registers timed in shift too
+pipe-trunk-4      lir_pipe    sign-off      +14.0     0       +6.1 ff   --         0     trunk blocked and held in the flow, 5 pieces, FAIL
+top-trunk-4       lir_top     detailed      --        --      --        --         1     trunk blocked in its guides' area, 18 pieces
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
