@@ -93,7 +93,7 @@ proc band_spans {boxes y0 y1} {
 }
 
 proc route_trunk_blocked {} {
-  global clock_trunk_layers clock_trunk_window clock_trunk_blockage signal_layers out
+  global clock_trunk_layers clock_trunk_window clock_trunk_blockage clock_trunk_guide_margin signal_layers out
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set nets [trunk_nets]
@@ -128,10 +128,16 @@ proc route_trunk_blocked {} {
     set core [$block getCoreArea]
     set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
   } elseif {$clock_trunk_blockage eq "guides"} {
+    # The router leaves a guide's area by up to a gcell, so the area grows by a margin
+    # (clock_trunk_guide_margin, a level setting); run top-final-7 traced a 6.3 um M4 hop 0.19 um
+    # outside its net's guides
+    set core [$block getCoreArea]
+    set grow [um_to_dbu $clock_trunk_guide_margin]
     set areas [lsort -unique [concat {*}[lmap net $nets {
       lmap guide [$net getGuides] {
         set box [$guide getBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        list [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
+          [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
       }
     }]]]
   } else {
@@ -165,6 +171,44 @@ proc route_trunk_blocked {} {
   }
   puts "Clock trunk: [llength $nets] nets, [llength $windows] pin windows of $clock_trunk_window um,\
     [llength $obstructions] blockages below [lindex [split $clock_trunk_layers -] 0] ($clock_trunk_blockage)"
+
+  # Keep M2 free over the other nets' cell pins inside the windows: the other nets are not routed
+  # yet, and a held trunk wire over a pin leaves its net no access (run top-final-7: an M2 short
+  # at the top where a trunk hop crossed the A pin of the cell beside its buffer)
+  set bucket [um_to_dbu 2.0]
+  set buckets {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    for {set ix [expr {$x0 / $bucket}]} {$ix <= $x1 / $bucket} {incr ix} {
+      for {set iy [expr {$y0 / $bucket}]} {$iy <= $y1 / $bucket} {incr iy} { dict lappend buckets $ix,$iy $window }
+    }
+  }
+  set pin_layer [$tech findRoutingLayer 2]
+  set reserved 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $names [$net getName]]} continue
+      set box [$iterm getBBox]
+      set near {}
+      for {set ix [expr {[$box xMin] / $bucket}]} {$ix <= [$box xMax] / $bucket} {incr ix} {
+        for {set iy [expr {[$box yMin] / $bucket}]} {$iy <= [$box yMax] / $bucket} {incr iy} {
+          if {[dict exists $buckets $ix,$iy]} { lappend near {*}[dict get $buckets $ix,$iy] }
+        }
+      }
+      foreach window $near {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend obstructions [odb::dbObstruction_create $block $pin_layer \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          incr reserved
+          break
+        }
+      }
+    }
+  }
+  puts "Clock trunk: M2 kept free over $reserved pins of other nets inside the windows"
 
   # Route the trunk alone, then drop the blockages and give the other nets their guides back
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
