@@ -173,18 +173,14 @@ stage      what it does
            repair, repeated once if the route after it misses setup, a stop
            unless setup is within 10 ps, then the clock trunk nets routed
            again on the trunk layers alone with 0.4 of them held back
-7_droute   detailed route in two sessions: the clock trunk alone, with the
-           layers below the trunk layers blocked except around its pins,
-           then every other net with the trunk held; each must end with no
-           violation
-7_eco      routed ECO from parasitics extracted in a session of their own
-           at SS, TT and FF: slew repair to 10% under each limit, at the
-           top setup repair to 5 ps, hold
+7_droute   detailed route, which must end with no violation
+7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
+           to 10% under each limit, at the top setup repair to 5 ps, hold
            repair (15 ps in the partition, 10 ps at the top) with setup
            guarded, and in the partition a buffer for each SRAM input within
            20 ps of a hold miss; at the top, a stronger driver and double
            width for kept wires still over their slew limit once extracted;
-           then a new detailed route with the trunk held
+           then a new detailed route
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -199,14 +195,11 @@ partition out of reach of its own legalization. It then leaves slews annotated
 at the limit on the pins it has not reached, so the stage removes the
 annotations, legalizes with a wide search and repairs again.
 
-The partition's ECO routes every net but the held clock trunk again in
-detail. Kept wires made the detailed router pile up several hundred thousand
-markers in its first pass when extraction ran in the same session, while a
-full route from the ECO's global guides takes about 100 minutes on 8 threads
-(run pipe-final-2). Both levels' ECOs time the layout from parasitics that an
-extraction session of its own wrote: extraction drops the router's patches,
-and the held trunk, which the ECO does not route again, would keep that loss
-(run pipe-trunk-4). The top's ECO runs in four OpenROAD sessions:
+The partition's ECO routes every net again in detail, with the trunk nets
+routed again first. Kept wires made the detailed router pile up several hundred
+thousand markers in its first pass when extraction ran in the same session,
+while a full route from the ECO's global guides takes about 100 minutes on 8
+threads (run pipe-final-2). The top's ECO runs in four OpenROAD sessions:
 extraction, which rewrites every wire without the router's patches; repair,
 which destroys the wires of the nets that it changed; a check of the kept wires
 on their extracted parasitics; and a detailed route that keeps the other wires.
@@ -225,28 +218,12 @@ a database written after it breaks the minimum area rule in thousands of
 places.
 
 The global router keeps some clock trunk segments below the trunk layers even
-with a clock layer range. Routing the trunk nets again on the trunk layers
-alone, after the last full global route, took the partition from 240 trunk
-pieces over 1 um below M5 to 31 (runs pipe-final-1 and pipe-final-2). Those
-nets are routed without seeing the other nets' usage, so any overflow of that
-route is reported and left to the detailed router; run top-final-2 of the top
-reported an overflow of 3.
-
-The detailed router keeps a net inside its guides' area but not on their
-layers, so it ran short trunk hops on M2 to M4, and a trunk net that it ripped
-up in a later route could end on M2 under its M6 guide (runs pipe-trunk-1 and
-top-trunk-3). The trunk is therefore routed in detail first and alone, with
-M2 up to the layer below the trunk layers blocked outside a window around each
-trunk pin and port: across the core in the partition, with windows of 0.4 um,
-and inside the trunk guides' area at the top, with windows of 0.5 um, since
-blocking the top's whole core took the router to 33 GB (run top-trunk-4).
-Every later route, the ECO's included, holds the trunk: its wiring, with the
-router's patch rectangles, is copied into special wiring, which the router
-takes as fixed, its pins are disconnected, its guides set aside and its
-regular wiring detached, and all of it comes back after the route. What is
-left below the trunk layers is each pin's via stack, the hops between pins
-whose windows touch and, at the top, hops just outside a guide's area (runs
-pipe-trunk-3, pipe-trunk-4 and top-trunk-4).
+with a clock layer range, and the detailed router follows its guides. Routing
+the trunk nets again on the trunk layers alone, after the last full global
+route, took the partition from 240 trunk pieces over 1 um below M5 to 31
+(runs pipe-final-1 and pipe-final-2). Those nets are routed without seeing the
+other nets' usage, so any overflow of that route is reported and left to the
+detailed router; run top-final-2 of the top reported an overflow of 3.
 
 The partition's views are written from its final database and SPEF: the
 abstract, and one timing model per corner, each in an OpenROAD session with

@@ -14,9 +14,7 @@ blocked M2 to M4 across the core outside windows of 0.4 um around the 862
 trunk pins (4,637 blockages a layer), routed the 220 trunk nets alone, dropped
 the blockages and restored the guides. It then copied each trunk net's wiring
 into special wiring and marked the net special. ``flow/experiments/trunk_held.tcl``
-routed every other net around it and released the trunk. 10 and 14 threads.
-Both scripts are at commit 8c90c45; they were removed once the method moved
-into the flow's ``flow/scripts/clock_trunk.tcl`` (run pipe-trunk-4)::
+routed every other net around it and released the trunk. 10 and 14 threads::
 
     trunk pass: 0 violations in 622 s
     held route: 0 violations in 949 s

@@ -37,13 +37,17 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
 
-# Time the routed layout from the parasitics that a session of their own wrote. Extraction
-# rewrites every wire without the router's patches, and both levels keep wires: the top its
-# unchanged nets, the partition its held clock trunk (run pipe-trunk-4: 553 M2 minimum-area
-# misses on the trunk when this session extracted).
+# Time the routed layout. Extraction rewrites every wire without the router's patches, so a
+# level that keeps its unchanged wires reads the parasitics that a session of their own wrote.
 define_process_corner -ext_model_index 0 X
-set spef $out/reports/7_droute.spef
-if {![file exists $spef]} { error "$spef is missing: extract $out/7_droute.odb first" }
+if {$eco_reroute eq "changed"} {
+  set spef $out/reports/7_droute.spef
+  if {![file exists $spef]} { error "$spef is missing: extract $out/7_droute.odb first" }
+} else {
+  set spef $out/reports/7_eco_before.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
 foreach corner $corners { read_spef -corner $corner $spef }
 report_eco_timing 7_eco_before
 step_done parasitics
@@ -169,21 +173,15 @@ if {$eco_reroute eq "changed"} {
   exit
 }
 
-# Reroute every net in detail but the clock trunk, which the ECO does not change and which is held.
-# The detailed router does not take a routed database incrementally here: with the old wires
-# kept it piled up hundreds of thousands of markers in its first pass.
-set trunk_names [lmap net [trunk_nets] {$net getName}]
-foreach net $changed_nets {
-  if {[$net getName] in $trunk_names} { error "the ECO changed the clock trunk net [$net getName]" }
-}
-hold_trunk
+# Reroute every net in detail. The detailed router does not take a routed database incrementally
+# here: with the old wires kept it piled up hundreds of thousands of markers in its first pass.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+route_clock_trunk
 detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations"
-release_trunk
 if {$violations > 0} {
   write_db $out/7_eco_failed.odb
   error "the ECO route leaves $violations violations, listed in $out/reports/7_eco_drc.rpt"

@@ -18,9 +18,7 @@ if {![info exists ::env(ECO_ROUTE_ROUND)]} {
 }
 
 source flow/scripts/load.tcl
-source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
-source flow/scripts/clock_trunk.tcl
 if {![file exists $out/7_eco_placed.odb]} {
   if {[file exists $out/7_eco.odb] && [file mtime $out/7_eco.odb] >= [file mtime $out/7_droute.odb]} {
     puts "ECO: nothing to route, $out/7_eco.odb is the routed database"
@@ -31,15 +29,12 @@ if {![file exists $out/7_eco_placed.odb]} {
 open_checkpoint $out/7_eco_placed.odb
 set block [ord::get_db_block]
 
-# Route in detail, from the kept wires, with the clock trunk held so that the router does not
-# rip it up
+# Route in detail, from the kept wires
 set start [clock seconds]
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-hold_trunk
 utl::teeStringBegin
 set failed [catch {detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10} message]
 set log [utl::teeStringEnd]
-release_trunk
 if {$failed} {
   set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"]
   if {![llength $access_lines]} { error "detailed route: $message" }
