@@ -30,14 +30,13 @@ carried the router's patches after the detailed route (33 patch rectangles on
 five sample nets) and none after the ECO: the partition's ECO extracted
 parasitics in its own session, and extraction rewrites every wire without its
 patches. Before, the ECO routed every net again, so the patches came back; a
-held trunk keeps what it has. The ECO now reads the parasitics that a session
-of its own wrote, as the top's does. The corner-spacing misses are between
-trunk nets and other nets. A likely cause, reasoned from the code and not
-shown on these nets, is that the held copy of the trunk was made from the wire
-path, which leaves out the router's patch rectangles, so the router routing
-the other nets could not see them. The held copy now includes the patches.
-Both fixes are judged by the next run from an empty build folder (run
-release-2).
+held trunk keeps what it has. The next run (pipe-final-5) timed the ECO from
+parasitics that a session of its own wrote, as the top's ECO does, and its
+minimum-area misses were gone. The corner-spacing misses are between trunk
+nets and other nets. The held copy of the trunk was made from the wire path,
+which leaves out the router's patch rectangles, so the router routing the
+other nets could not see them; pipe-final-5 added the patches to the held copy
+and still had 18 corner-spacing misses, so that was not their cause.
 
 =============================== ======================= =======================
 partition                       release-1               pipe-trunk-4

@@ -37,6 +37,8 @@ pipe-trunk-3      lir_pipe    detailed      +5.4      0       -1.9 ff   --      
 flat-shift-1      flat        flat timing   +11.7     0       +5.7 ff   --         --    gated registers timed in shift too
 pipe-trunk-4      lir_pipe    sign-off      +14.0     0       +6.1 ff   --         0     trunk blocked and held in the flow, 5 pieces, FAIL
 top-trunk-4       lir_top     detailed      --        --      --        --         1     trunk blocked in its guides' area, 18 pieces
+pipe-final-5      lir_pipe    sign-off      +12.8     0       +6.1 ff   0          0     held trunk in the flow, corner spacing FAIL
+top-final-7       lir_top     detailed      +4.1 grt  0       +10.0 ff  1          1     held trunk in the flow, stopped on a short
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -37,10 +37,9 @@ router takes just outside a guide's area is not blocked, which leaves the
 longer M4 pieces. The remaining short is against a held trunk net. The held copy
 of the trunk was made from the wire path, which leaves out the router's patch
 rectangles, so the router could not see a patch and could put a signal wire
-against it; this was reasoned from the code and from run pipe-trunk-4, not
-shown on this net. The held copy now includes the patches (``wire_patches`` in
-``flow/scripts/clock_trunk.tcl``); the method with that fix is in the flow at
-both levels and is judged by the next run from an empty build folder.
+against it. Run top-final-7 added the patches to the held copy and the short
+came back on the same two nets, 0.47 um away, so that was not its cause; the
+trunk hop there covers another net's pin (run top-final-7).
 
 =============================== ======================= =======================
 top                             release-1               top-trunk-4, last try
