@@ -39,6 +39,7 @@ pipe-trunk-4      lir_pipe    sign-off      +14.0     0       +6.1 ff   --      
 top-trunk-4       lir_top     detailed      --        --      --        --         1     trunk blocked in its guides' area, 18 pieces
 pipe-final-5      lir_pipe    sign-off      +12.8     0       +6.1 ff   0          0     held trunk in the flow, corner spacing FAIL
 top-final-7       lir_top     detailed      +4.1 grt  0       +10.0 ff  1          1     held trunk in the flow, stopped on a short
+top-trunk-5       lir_top     trunk route   --        --      --        --         1     blockage grown past the guides, 9 pieces
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
