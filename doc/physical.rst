@@ -225,6 +225,19 @@ route, took the partition from 240 trunk pieces over 1 um below M5 to 31
 other nets' usage, so any overflow of that route is reported and left to the
 detailed router; run top-final-2 of the top reported an overflow of 3.
 
+The detailed router keeps a net inside its guides' area but not on their
+layers (run top-trunk-3), so a method outside the flow was tried: route the
+trunk in detail first and alone, with the layers below the trunk layers
+blocked outside a window around each trunk pin, then hold it as special
+wiring, which the router takes as fixed, while every other net routes. It
+cut the trunk pieces over 1 um to 5 in the partition (runs pipe-trunk-3 and
+pipe-final-5) and, with the top's blockage limited to the trunk guides' area
+grown by two gcells, to 9 in the top's trunk session (run top-trunk-5). It is
+not in the flow, because the router does not judge the corner-to-corner
+spacing rule against held special wiring: the partition failed sign-off on 18
+such misses between trunk and other nets (run pipe-final-5), and at the top a
+held trunk hop over another net's pin left a short (run top-final-7).
+
 The partition's views are written from its final database and SPEF: the
 abstract, and one timing model per corner, each in an OpenROAD session with
 that corner alone.

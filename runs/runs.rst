@@ -40,6 +40,8 @@ top-trunk-4       lir_top     detailed      --        --      --        --      
 pipe-final-5      lir_pipe    sign-off      +12.8     0       +6.1 ff   0          0     held trunk in the flow, corner spacing FAIL
 top-final-7       lir_top     detailed      +4.1 grt  0       +10.0 ff  1          1     held trunk in the flow, stopped on a short
 top-trunk-5       lir_top     trunk route   --        --      --        --         1     blockage grown past the guides, 9 pieces
+pipe-final-6      lir_pipe    sign-off      +5.5      0       +5.9 ff   0          0     release 1.0 flow again, empty build, PASS
+top-final-8       lir_top     sign-off      -2.5      -2.5    +10.1 ff  0          0     release 1.0 flow again, scan_out[44] FAIL
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
