@@ -29,9 +29,17 @@ and `signoff run --release` at both levels followed (run release-1).
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
 that keeps clock trunk wiring on its permitted layers, at the partition, at the
-top and on the merged layout. It stays open in `signoff/pending` after seven
+top and on the merged layout. It stays open in `signoff/pending` after ten
 attempts. Every figure below comes from run release-1 at commit 2f9ced5;
 records are in `runs/`.
+
+**The same flow did not repeat on a replaced machine.** Run release-2 built
+commit 4978d27, whose flow equals release 1.0's, from an empty build folder:
+the partition passed sign-off (setup +5.5 ps, hold +5.9 ps at FF), but the top
+failed on one scan output, `scan_out[44]`, by 2.5 ps at SS (flat timing
+-6.2 ps on the same port), and 20 of the project's checks passed and 5 failed.
+Release 1.0 stays the signed-off state; the current commit is not signed off
+(`signoff/pending`, row `top_scan_out_setup`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -118,8 +126,9 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 3.1 um) and 46 at the top (longest 21.2 um, on the tree builder's net under a tap); 199 on the merged layout. Seven attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3).
-- The detailed router's result is not repeatable on 14 threads: two builds of the partition from the same inputs differed after the detailed route (ECO setup +15.0 ps and +11.6 ps). A rebuild repeats the verdicts, and sign-off's `record` holds the main figures within 2%.
+- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 3.1 um) and 46 at the top (longest 21.2 um, on the tree builder's net under a tap); 199 on the merged layout. Ten attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); it is not in the flow. Release-2 read 22 and 49 pieces.
+- The detailed router's result is not repeatable on 14 threads: two builds of the partition from the same inputs differed after the detailed route (ECO setup +15.0 ps and +11.6 ps), and run release-2 of release 1.0's flow on a replaced machine turned the top's setup from +25.3 ps to -2.5 ps on one scan output and its `clk` skew through the hierarchy from 55.6 to 89.6 ps at SS. The top's margin does not cover that spread.
+- A scan output of the top misses setup by 2.5 ps in run release-2: the top's ECO repairs setup before its route and nothing after the route repairs or stops on setup. Not yet fixed.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
 - The top's trunk route ends with an overflow of 2, left to the detailed router, and writes its congestion report into the working folder as `sta::path_group_names`. The global router drops the double-spacing rule of one tap net (`clknet_0_clk_tap_3`) to clear congestion.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
