@@ -1,11 +1,19 @@
 # Routed ECO
+#
+# A round reads the routed database ECO_FROM (7_droute unless set) and writes ECO_STAGE (7_eco
+# unless set). A level that keeps its unchanged wires can run a second round, ECO_ROUND 2, on
+# the first round's routed and extracted result.
 
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/clock_trunk.tcl
-open_checkpoint $out/7_droute.odb
-if {![grt::have_routes]} { error "$out/7_droute.odb holds no global route" }
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_droute"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+file delete -force $out/${stage}_placed.odb
+open_checkpoint $out/$from.odb
+if {![grt::have_routes]} { error "$out/$from.odb holds no global route" }
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
@@ -41,15 +49,15 @@ foreach net [$block getNets] {
 # level that keeps its unchanged wires reads the parasitics that a session of their own wrote.
 define_process_corner -ext_model_index 0 X
 if {$eco_reroute eq "changed"} {
-  set spef $out/reports/7_droute.spef
-  if {![file exists $spef]} { error "$spef is missing: extract $out/7_droute.odb first" }
+  set spef $out/reports/$from.spef
+  if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
 } else {
-  set spef $out/reports/7_eco_before.spef
+  set spef $out/reports/${stage}_before.spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
 }
 foreach corner $corners { read_spef -corner $corner $spef }
-report_eco_timing 7_eco_before
+report_eco_timing ${stage}_before
 step_done parasitics
 
 # Hold every cell in place, recording its master; only new and resized cells are legalized
@@ -85,12 +93,13 @@ for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {in
 step_done repair_design
 
 # Repair setup where the level asks for it, then hold with the level's margin, without giving
-# up setup
+# up setup beyond the level's guard
 if {$eco_repair_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin
   step_done repair_setup
 }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set hold_setup_guard [expr {[info exists eco_hold_setup_guard] ? $eco_hold_setup_guard : $eco_setup_margin}]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_guard
 step_done repair_hold
 
 # Give each SRAM input still within 20 ps of a hold miss a buffer of its own. After the
@@ -117,8 +126,9 @@ foreach pin [lsort -unique $late_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set box [$iterm getBBox]
   set location [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name sram_hold_$index \
-    -net_name sram_hold_$index -location $location
+  set name [expr {$round == 1 ? "sram_hold_$index" : "sram_hold_r${round}_$index"}]
+  insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name \
+    -net_name $name -location $location
   incr index
 }
 puts "SRAM inputs: $index of [llength $macro_inputs] within $macro_hold_margin ps of a hold miss given a buffer"
@@ -153,8 +163,7 @@ global_route -end_incremental
 step_done legalization
 if {![llength $changed_nets]} {
   puts "ECO: nothing to change, the routed database is kept"
-  file copy -force $out/7_droute.odb $out/7_eco.odb
-  file delete -force $out/7_eco_placed.odb
+  file copy -force $out/$from.odb $out/$stage.odb
   exit
 }
 
@@ -169,7 +178,7 @@ if {$eco_reroute eq "changed"} {
     incr destroyed
   }
   puts "ECO: $destroyed of the changed nets still had wires, destroyed"
-  write_db $out/7_eco_placed.odb
+  write_db $out/${stage}_placed.odb
   exit
 }
 
@@ -179,18 +188,18 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 route_clock_trunk
-detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10
+detailed_route -verbose 1 -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 10
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations"
 if {$violations > 0} {
-  write_db $out/7_eco_failed.odb
-  error "the ECO route leaves $violations violations, listed in $out/reports/7_eco_drc.rpt"
+  write_db $out/${stage}_failed.odb
+  error "the ECO route leaves $violations violations, listed in $out/reports/${stage}_drc.rpt"
 }
 
 # Save before extraction, which drops the router's patches, then time the patched layout
-check_antennas -report_file $out/reports/7_eco_antennas.rpt
-write_db $out/7_eco.odb
+check_antennas -report_file $out/reports/${stage}_antennas.rpt
+write_db $out/$stage.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/7_eco_after.spef
-foreach corner $corners { read_spef -corner $corner $out/reports/7_eco_after.spef }
-report_eco_timing 7_eco
+write_spef $out/reports/$stage.spef
+foreach corner $corners { read_spef -corner $corner $out/reports/$stage.spef }
+report_eco_timing $stage

@@ -19,21 +19,23 @@ if {![info exists ::env(ECO_ROUTE_ROUND)]} {
 
 source flow/scripts/load.tcl
 source flow/scripts/reports.tcl
-if {![file exists $out/7_eco_placed.odb]} {
-  if {[file exists $out/7_eco.odb] && [file mtime $out/7_eco.odb] >= [file mtime $out/7_droute.odb]} {
-    puts "ECO: nothing to route, $out/7_eco.odb is the routed database"
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_droute"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+if {![file exists $out/${stage}_placed.odb]} {
+  if {[file exists $out/$stage.odb] && [file mtime $out/$stage.odb] >= [file mtime $out/$from.odb]} {
+    puts "ECO: nothing to route, $out/$stage.odb is the routed database"
     exit
   }
-  error "$out/7_eco_placed.odb is missing: run eco.tcl first"
+  error "$out/${stage}_placed.odb is missing: run eco.tcl first"
 }
-open_checkpoint $out/7_eco_placed.odb
+open_checkpoint $out/${stage}_placed.odb
 set block [ord::get_db_block]
 
 # Route in detail, from the kept wires
 set start [clock seconds]
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 utl::teeStringBegin
-set failed [catch {detailed_route -verbose 1 -output_drc $out/reports/7_eco_drc.rpt -drc_report_iter_step 10} message]
+set failed [catch {detailed_route -verbose 1 -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 10} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"]
@@ -51,7 +53,7 @@ if {$failed} {
   foreach net $blocked {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  write_db $out/7_eco_placed.odb
+  write_db $out/${stage}_placed.odb
   puts "ECO: DRT-1231 on [llength $blocked] nets ([lmap net [lrange $blocked 0 4] {$net getName}]) after\
     [expr {[clock seconds] - $start}] s, their wires destroyed for the next session"
   exit 3
@@ -59,18 +61,18 @@ if {$failed} {
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
 if {$violations > 0} {
-  write_db $out/7_eco_failed.odb
-  error "the ECO route leaves $violations violations, listed in $out/reports/7_eco_drc.rpt"
+  write_db $out/${stage}_failed.odb
+  error "the ECO route leaves $violations violations, listed in $out/reports/${stage}_drc.rpt"
 }
 
 # Save before extraction, which drops the router's patches, then time the patched layout
-check_antennas -report_file $out/reports/7_eco_antennas.rpt
-write_db $out/7_eco.odb
+check_antennas -report_file $out/reports/${stage}_antennas.rpt
+write_db $out/$stage.odb
 set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/7_eco_after.spef
-foreach corner $corners { read_spef -corner $corner $out/reports/7_eco_after.spef }
-report_eco_timing 7_eco
+write_spef $out/reports/$stage.spef
+foreach corner $corners { read_spef -corner $corner $out/reports/$stage.spef }
+report_eco_timing $stage

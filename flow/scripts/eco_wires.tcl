@@ -12,11 +12,13 @@
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/reports.tcl
-if {![file exists $out/7_eco_placed.odb]} {
-  puts "ECO wires: no $out/7_eco_placed.odb, nothing to route"
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_droute"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+if {![file exists $out/${stage}_placed.odb]} {
+  puts "ECO wires: no $out/${stage}_placed.odb, nothing to route"
   exit
 }
-open_checkpoint $out/7_eco_placed.odb
+open_checkpoint $out/${stage}_placed.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
@@ -27,8 +29,8 @@ apply_padding
 # Kept wires take their extracted parasitics; the nets that the ECO changed, which have no wires,
 # keep their estimates
 define_process_corner -ext_model_index 0 X
-set spef $out/reports/7_droute.spef
-if {![file exists $spef]} { error "$spef is missing: extract $out/7_droute.odb first" }
+set spef $out/reports/$from.spef
+if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
 foreach corner $corners { read_spef -corner $corner $spef }
 
 # Loads over their slew limit on kept wires
@@ -105,4 +107,4 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 global_route -end_incremental
 puts "ECO wires: $count nets given a stronger driver and double width"
-write_db $out/7_eco_placed.odb
+write_db $out/${stage}_placed.odb
