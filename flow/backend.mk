@@ -111,20 +111,16 @@ $(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_g
 $(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_detail,7_droute)
 
-# Routed ECO in two rounds of four sessions: extraction, which would strip the kept wires of
-# their patches; slew, scan output setup and hold repair at all three corners; kept wires still
-# over their slew limit on their extracted parasitics; detailed route of the changed nets only,
-# extraction and timing. The second round repairs the first round's routed database (7_eco1) on
-# that round's extraction, so that what the first route took from setup is given back.
+# Routed ECO in four sessions: extraction, which would strip the kept wires of their patches;
+# slew, scan output setup and hold repair at all three corners; kept wires still over their slew
+# limit, and long wires near a setup miss, on their extracted parasitics; detailed route of the
+# changed nets only, and timing
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
     $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),extract,7_eco_extract,CHECKPOINT=$(TOP_OUT)/7_droute.odb SPEF=$(TOP_OUT)/reports/7_droute.spef)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco1,CORNERS="ss tt ff" ECO_FROM=7_droute ECO_STAGE=7_eco1)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco1_wires,CORNERS="ss tt ff" ECO_FROM=7_droute ECO_STAGE=7_eco1)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco1_route,CORNERS="ss tt ff" ECO_FROM=7_droute ECO_STAGE=7_eco1)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco2,CORNERS="ss tt ff" ECO_FROM=7_eco1 ECO_STAGE=7_eco ECO_ROUND=2)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco2_wires,CORNERS="ss tt ff" ECO_FROM=7_eco1 ECO_STAGE=7_eco)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco2_route,CORNERS="ss tt ff" ECO_FROM=7_eco1 ECO_STAGE=7_eco)
+	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco,CORNERS="ss tt ff")
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco_wires,CORNERS="ss tt ff")
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco_route,CORNERS="ss tt ff")
 
 # Fill and final checks
 $(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_eco.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)

@@ -82,8 +82,7 @@ set setup_margin 0
 # Routed ECO: margins after extraction (ps), setup repaired for the scan outputs, and the
 # wires of the nets that the repairs leave alone kept for the detailed router. The route of the
 # changed nets took scan_out[44] from the 5 ps that setup was repaired to down to -9.1 ps (run
-# release-2), so setup is repaired to 15 ps, in two rounds, the second on the first round's
-# routed and extracted database; hold repair still gives up setup down to 5 ps.
+# release-2), so setup is repaired to 15 ps; hold repair still gives up setup down to 5 ps.
 set eco_repair_setup 1
 set eco_setup_margin 15
 set eco_hold_setup_guard 5

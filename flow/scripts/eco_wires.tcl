@@ -1,4 +1,4 @@
-# Routed ECO at the top: kept wires over their slew limit
+# Routed ECO at the top: kept wires over their slew limit, and long wires near a setup miss
 #
 # The ECO's repair_design estimates each net that it visits from its Steiner tree at the signal
 # layers' average resistance. A kept wire that the detailed router ran a long way on M2 reads far
@@ -8,6 +8,14 @@
 # kept two-pin net whose load is still over its slew limit at any corner a stronger driver and a
 # double-width rule, destroys its wires and finishes the global route of the changed nets, for
 # the detailed route that follows (eco_route.tcl).
+#
+# The scan outputs run from the partitions' scan pins in the spine up the middle channel to
+# the ports on the die's north edge, each through one wire of 157 to 201 um that the detailed
+# router laid on M2 and M3. Those wires alone took 100 ps or more at SS, and repair with
+# estimated parasitics cannot see it: the ECO gave the load of one a larger input and lost
+# 13 ps (run top-final-9). Each data net on a path within wide_window of a setup miss whose
+# wire, or the half perimeter of its pins where the ECO removed it, is longer than
+# wide_length gets the same double-width rule, which halves its resistance.
 
 source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
@@ -27,7 +35,7 @@ set_parasitics
 apply_padding
 
 # Kept wires take their extracted parasitics; the nets that the ECO changed, which have no wires,
-# keep their estimates
+# have none
 define_process_corner -ext_model_index 0 X
 set spef $out/reports/$from.spef
 if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
@@ -54,8 +62,69 @@ foreach {line pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+([-\d.]+
   }
   dict set over $pin_name [list $pin $db_net $slew $limit]
 }
-if {![dict size $over]} {
-  puts "ECO wires: no kept wire over its slew limit"
+
+# Long data nets on paths near a setup miss, from each path's startpoint to its endpoint. Paths
+# through the nets that the ECO changed read fast on the extraction, where those nets have no
+# parasitics, so the paths are found twice: on the extraction, and with every net estimated
+# from its placement.
+set wide_window 60.0
+set wide_length 100.0
+proc net_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set box [$net getTermBBox]
+    return [dbu_to_um [expr {[$box dx] + [$box dy]}]]
+  }
+  set total 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      incr total [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    }
+  }
+  return [dbu_to_um $total]
+}
+proc near_long_nets {parasitics} {
+  global wide_window wide_length long
+  set near 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $wide_window -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    incr near
+    near_long_path $path_end $parasitics
+  }
+  puts "ECO wires: $near endpoints within $wide_window ps of a setup miss on the $parasitics"
+}
+proc near_long_path {path_end parasitics} {
+  global wide_length long
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set data 0
+  # The path lists its pins from the endpoint back to the clock's source
+  foreach pin [lreverse [$path pins]] {
+    if {$pin eq $start} { set data 1 }
+    if {!$data || [sta::Pin_is_top_level_port $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [dict exists $long [$db_net getName]] || [$db_net getSigType] ne "SIGNAL"} continue
+    set length [net_length $db_net]
+    if {$length <= $wide_length} continue
+    dict set long [$db_net getName] [list $db_net $length [sta::time_sta_ui [$path_end slack]] \
+      [get_full_name [$path_end pin]] $parasitics]
+  }
+}
+set long {}
+near_long_nets extraction
+estimate_parasitics -placement
+near_long_nets estimates
+puts "ECO wires: [dict size $long] data nets over $wide_length um on those paths"
+if {![dict size $over] && ![dict size $long]} {
+  puts "ECO wires: no kept wire over its slew limit and no long wire near a setup miss"
   exit
 }
 
@@ -94,6 +163,16 @@ dict for {pin_name entry} $over {
     $pin_name $slew $limit [$db_net getName] [$driver getName] $old_master $strong_cell]
   incr count
 }
+set widened 0
+dict for {name entry} $long {
+  lassign $entry db_net length slack endpoint parasitics
+  if {[$db_net getNonDefaultRule] ne "NULL"} continue
+  if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+  assign_ndr -ndr eco_wide -net $name
+  puts [format "ECO wires: %s, %.1f um, on a path to %s at %.1f ps on the %s, at double width" \
+    $name $length $endpoint $slack $parasitics]
+  incr widened
+}
 
 # Legalize the resized drivers, searching wide if a channel is full, free the held cells, and
 # finish the global route of the changed nets
@@ -106,5 +185,5 @@ check_placement -verbose
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 global_route -end_incremental
-puts "ECO wires: $count nets given a stronger driver and double width"
+puts "ECO wires: $count nets given a stronger driver and double width, $widened long nets double width"
 write_db $out/${stage}_placed.odb
