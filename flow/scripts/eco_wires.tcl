@@ -143,7 +143,21 @@ global_route -start_incremental
 # 316.5 ps on its old route, and route it at double width and spacing, which halves the wire's
 # resistance
 set strong_cell BUFx16f_ASAP7_75t_L
-create_ndr -name eco_wide -width {M2:2* M3:2* M4:2* M5:2*} -spacing {M2:2* M3:2* M4:2* M5:2*}
+#
+# create_ndr takes pairs of a layer range and a value, "*2" being twice the layer's own figure.
+# Written as {M2:2* M3:2* ...} until run top-final-10 it gave the rule the default width and no
+# spacing, with only a warning (ODB-1009), so the rule is checked once it is made.
+create_ndr -name eco_wide -width {M2:M5 *2} -spacing {M2:M5 *2}
+set tech [[ord::get_db] getTech]
+set wide_rule [$block findNonDefaultRule eco_wide]
+foreach layer_name {M2 M3 M4 M5} {
+  set layer [$tech findLayer $layer_name]
+  set layer_rule [$wide_rule getLayerRule $layer]
+  if {$layer_rule eq "NULL" || [$layer_rule getWidth] != 2 * [$layer getWidth] ||
+      [$layer_rule getSpacing] != 2 * [$layer getSpacing]} {
+    error "ECO wires: the rule eco_wide does not double the width and spacing of $layer_name"
+  }
+}
 set count 0
 dict for {pin_name entry} $over {
   lassign $entry pin db_net slew limit
