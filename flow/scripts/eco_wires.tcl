@@ -146,11 +146,14 @@ set strong_cell BUFx16f_ASAP7_75t_L
 #
 # create_ndr takes pairs of a layer range and a value, "*2" being twice the layer's own figure.
 # Written as {M2:2* M3:2* ...} until run top-final-10 it gave the rule the default width and no
-# spacing, with only a warning (ODB-1009), so the rule is checked once it is made.
-create_ndr -name eco_wide -width {M2:M5 *2} -spacing {M2:M5 *2}
+# spacing, with only a warning (ODB-1009), so the rule is checked once it is made. M2 and M3
+# only: on M4 and M5 the double width broke the rectangle-only rule at the vias, and the ECO
+# route still had 158 violations after 16 passes (run top-final-10); the long wires lie on M2
+# and M3.
+create_ndr -name eco_wide -width {M2:M3 *2} -spacing {M2:M3 *2}
 set tech [[ord::get_db] getTech]
 set wide_rule [$block findNonDefaultRule eco_wide]
-foreach layer_name {M2 M3 M4 M5} {
+foreach layer_name {M2 M3} {
   set layer [$tech findLayer $layer_name]
   set layer_rule [$wide_rule getLayerRule $layer]
   if {$layer_rule eq "NULL" || [$layer_rule getWidth] != 2 * [$layer getWidth] ||
