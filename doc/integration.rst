@@ -11,7 +11,11 @@ connect their scan chains and supplies. This page gives what you need for that.
 Every figure names the run that made it. The figures are those of release
 1.0: run pipe-final-4 for the partition and top-final-6 for the top, both
 SIGNOFF PASS, from one ``make signoff`` in an empty build folder (run
-release-1; see the table of runs). A figure marked *est.*
+release-1; see the table of runs). Release 1.1 (run release-3, commit
+5df2231) changed only the top's routed ECO, which routes the scan outputs' long
+wires at double width on M2 and M3; the figures on this page were not
+recomputed for it, and the README and run release-3 give its sign-off figures.
+A figure marked *est.*
 rests on the partition's abstract and timing models, as every figure of the
 top timed alone does, or on the SRAMs' timing views, which the kit gives at
 the typical corner only.

@@ -208,8 +208,8 @@ wire that the router ran a long way on M2 can read as repaired while its
 extraction is far over the limit: ``scan_out[8]`` ran 138 um on M2 along the
 north edge, in the strip above the north partitions that has no rows, at
 0.421 ns (run top-final-3). The third session gives such a net's port or repair
-buffer a BUFx16f in its place and a rule of double width and spacing, and
-destroys its wires for the route. It also gives that rule to each data net over
+buffer a BUFx16f in its place and a rule of double width and spacing on M2
+and M3, and destroys its wires for the route. It also gives that rule to each data net over
 100 um on a path within 60 ps of a setup miss, found on the extraction and
 again on placement estimates, on which the nets that the repair changed have
 parasitics: the scan outputs run one wire of 157 to 201 um each from a
@@ -217,7 +217,10 @@ partition's scan pin in the spine to the ports in the middle of the north edge,
 on M2 and M3, and such a wire took 100 ps at SS (run top-final-9). Until run
 top-final-10 the rule was written in a form that ``create_ndr`` reads as the
 default width and no spacing, with warnings only, so no net was routed wider;
-the session now checks the rule once it is made. A second round of repair on
+the session now checks the rule once it is made. The rule doubles M2 and M3
+only: doubled on M4 and M5 as well, the wide wires broke the rectangle-only rule
+at their vias, and the ECO route still had 158 violations after 16 passes (run
+top-final-10, stopped). A second round of repair on
 the routed database was tried and left out: its estimates gave the load of one
 such wire a larger input, and the route took that scan output from +6.3 ps to
 -7.1 ps (run top-final-9). The router still revisits every net in its first

@@ -42,6 +42,11 @@ top-final-7       lir_top     detailed      +4.1 grt  0       +10.0 ff  1       
 top-trunk-5       lir_top     trunk route   --        --      --        --         1     blockage grown past the guides, 9 pieces
 pipe-final-6      lir_pipe    sign-off      +5.5      0       +5.9 ff   0          0     release 1.0 flow again, empty build, PASS
 top-final-8       lir_top     sign-off      -2.5      -2.5    +10.1 ff  0          0     release 1.0 flow again, scan_out[44] FAIL
+pipe-final-7      lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     two-round top ECO build, PASS
+top-final-9       lir_top     sign-off      +0.9      0       +10.0 ff  0          0     second ECO round, slew 0.337 ns FAIL
+top-final-10      lir_top     ECO route     --        --      --        0          158   double width on M2 to M5, stopped
+pipe-final-8      lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     release 1.1, empty build, PASS
+top-final-11      lir_top     sign-off      +32.4     0       +10.0 ff  0          0     release 1.1, long wires wide, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

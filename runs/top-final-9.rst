@@ -64,9 +64,12 @@ its net was routed 74 um on M2 and 102 um on M3 at 18 nm, the default width.
 The double-width rule had never been made. ``create_ndr`` takes pairs of a
 layer range and a value; the flow's ``{M2:2* M3:2* M4:2* M5:2*}`` gave the rule
 the default width and no spacing, with warnings only (ODB-1009), since run
-top-final-3. The rule is now written ``{M2:M5 *2}`` and checked once it is
-made; with the old line on the same copy, the check stopped the session with
-"the rule eco_wide does not double the width and spacing of M2".
+top-final-3. The rule is now written as a layer range and a multiplier and
+checked once it is made; with the old line on the same copy, the check stopped
+the session with "the rule eco_wide does not double the width and spacing of
+M2". Run top-final-10 then showed that the double width breaks the
+rectangle-only rule on M4 and M5, so the rule covers M2 and M3 (run
+release-3).
 
 =============================== ======================= =======================
 figure                          release-2               top-final-9
