@@ -23,6 +23,7 @@ top ECO route (run top-final-10)                         8ce5395      stopped, 1
 sign-off of ``lir_pipe`` and ``lir_top``                 5df2231      SIGNOFF PASS, 29 and 30
 the project's own checks                                 5df2231      22 passed, 3 failed
 ``make handoff``                                         5df2231      48 files, 606.1 MB
+``make handoff-interfaces``                              5df2231      every interface met
 ``signoff run --release``, ``lir_pipe``                  5df2231      SIGNOFF PASS, 29
 ``signoff run --release``, ``lir_top``                   5df2231      SIGNOFF PASS, 30
 ======================================================== ============ =========================
@@ -93,4 +94,5 @@ every failing case                      failed as expected
 Against run top-final-9, whose ECO found the same 14 nets at the same lengths
 to widen, the double width took the top's worst setup on the ECO's extraction
 from +8.2 ps (top-final-9's first round, without wide wires) to +26.6 ps, and
-to +32.4 ps at sign-off.
+to +32.4 ps at sign-off. The hand-off's interface report reads the scan
+interface at +32.4 ps through the partition's models and +28.7 ps flat at SS.
