@@ -393,6 +393,84 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers {*}$t
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
 
+# Find the registers that the builder hangs on a net of its upper levels, beside the buffers
+# of the level below. Such a register is clocked one or more buffer levels early: at the top,
+# east_data_reg[304] sat alone on a level-2 net beside 12 leaf buffers, 27 ps ahead of every
+# other register of its clock.
+proc upper_level_sinks {} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} continue
+      if {[[$inst getMaster] isBlock]} {
+        lappend buffers $inst
+      } elseif {[is_tree_cell $inst]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] && [llength $buffers]} { lappend found $net $buffers $sinks }
+  }
+  return $found
+}
+
+# Follow the nearest buffer down to a leaf net, one with no buffer of a lower level
+proc nearest_leaf_net {buffers x y} {
+  while {1} {
+    set best {}
+    foreach inst $buffers {
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      lassign [location_of $inst] bx by
+      set distance [expr {hypot($bx - $x, $by - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    }
+    if {$best eq {}} { return {} }
+    set net {}
+    foreach output [[lindex $best 0] getITerms] {
+      if {[$output isOutputSignal]} { set net [$output getNet] }
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match clkload* [$inst getName]] && [is_tree_cell $inst]} {
+        lappend buffers $inst
+      }
+    }
+    if {![llength $buffers]} { return $net }
+  }
+}
+
+# Move each such register to the leaf net of the nearest buffer below its net, at the depth
+# of its neighbours
+set moved_sinks 0
+foreach {net buffers sinks} [upper_level_sinks] {
+  foreach iterm $sinks {
+    lassign [location_of [$iterm getInst]] x y
+    set leaf [nearest_leaf_net $buffers $x $y]
+    if {$leaf eq {}} { error "[$net getName]: no leaf net below it for [[$iterm getInst] getName]" }
+    puts "Upper-level sink: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved_sinks
+  }
+}
+set left [upper_level_sinks]
+if {[llength $left]} {
+  error "registers still on upper-level clock nets: [lmap {net buffers sinks} $left {$net getName}]"
+}
+puts "Upper-level sinks: $moved_sinks moved to leaf nets, none left"
+
 # Move each tree buffer that drives only sinks to the middle of them, where the level's
 # settings ask for it. The builder leaves some at their branch point, far from their
 # registers, and those long leaf nets break the clock slew limit.
