@@ -47,6 +47,7 @@ top-final-9       lir_top     sign-off      +0.9      0       +10.0 ff  0       
 top-final-10      lir_top     ECO route     --        --      --        0          158   double width on M2 to M5, stopped
 pipe-final-8      lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     release 1.1, empty build, PASS
 top-final-11      lir_top     sign-off      +32.4     0       +10.0 ff  0          0     release 1.1, long wires wide, PASS
+top-cts-1         lir_top     clock tree    +25.6     0       +9.9 ff   --         --    upper-level sinks to leaves, clk 34.7 ps
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
