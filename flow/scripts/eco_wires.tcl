@@ -50,7 +50,9 @@ foreach {line pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+([-\d.]+
   set port [get_ports -quiet $pin_name]
   set pin [expr {[llength $port] ? $port : [get_pins -quiet $pin_name]}]
   if {![llength $pin]} { error "ECO wires: no pin or port named $pin_name" }
-  set term [expr {[llength $port] ? [$block findBTerm $pin_name] : [$block findITerm $pin_name]}]
+  # The timer's names leave the brackets of hierarchical instance names unescaped, as the
+  # database does not, so an instance pin is found through the timer's own pin
+  set term [expr {[llength $port] ? [$block findBTerm $pin_name] : [sta::sta_to_db_pin $pin]}]
   if {$term eq "NULL"} { error "ECO wires: $pin_name is not in the database" }
   set db_net [$term getNet]
   if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} {
