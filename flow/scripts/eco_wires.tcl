@@ -124,6 +124,22 @@ set long {}
 near_long_nets extraction
 estimate_parasitics -placement
 near_long_nets estimates
+
+# The nets that the ECO made or changed have no wires, so their slew is read on placement
+# estimates only, which put M2 and M3 low: net11620, a new repeater's 183 um net driven by a
+# BUFx16f, was routed single width on 137 um of M2 and 65 um of M3 and reached its load at
+# 0.385 ns against 0.32 ns (run release-4). Each such signal net longer than wide_length gets
+# the double-width rule too.
+set new_long 0
+foreach db_net [$block getNets] {
+  if {[$db_net getWire] ne "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+  if {[dict exists $long [$db_net getName]] || [$db_net getITermCount] + [$db_net getBTermCount] < 2} continue
+  set length [net_length $db_net]
+  if {$length <= $wide_length} continue
+  dict set long [$db_net getName] [list $db_net $length {} {} {}]
+  incr new_long
+}
+puts "ECO wires: $new_long nets without wires over $wide_length um"
 puts "ECO wires: [dict size $long] data nets over $wide_length um on those paths"
 if {![dict size $over] && ![dict size $long]} {
   puts "ECO wires: no kept wire over its slew limit and no long wire near a setup miss"
@@ -188,8 +204,12 @@ dict for {name entry} $long {
   if {[$db_net getNonDefaultRule] ne "NULL"} continue
   if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
   assign_ndr -ndr eco_wide -net $name
-  puts [format "ECO wires: %s, %.1f um, on a path to %s at %.1f ps on the %s, at double width" \
-    $name $length $endpoint $slack $parasitics]
+  if {$endpoint eq {}} {
+    puts [format "ECO wires: %s, %.1f um without wires, at double width" $name $length]
+  } else {
+    puts [format "ECO wires: %s, %.1f um, on a path to %s at %.1f ps on the %s, at double width" \
+      $name $length $endpoint $slack $parasitics]
+  }
   incr widened
 }
 
