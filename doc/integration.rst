@@ -15,6 +15,12 @@ release-1; see the table of runs). Release 1.1 (run release-3, commit
 5df2231) changed only the top's routed ECO, which routes the scan outputs' long
 wires at double width on M2 and M3; the figures on this page were not
 recomputed for it, and the README and run release-3 give its sign-off figures.
+Release 1.2 (run release-5, commit b27a38f) changed the clock tree stage,
+which moves a register that the tree builder leaves on an upper-level net to
+a leaf net; in release-5 the spread of ``clk`` over the block is 55.2 ps at SS
+and 43.1 ps at FF, and of ``ring_clk`` 51.4 ps and 44.6 ps, and ``make
+handoff-interfaces`` met every interface (scan at SS flat: setup +28.8 ps,
+hold +103.5 ps). The other figures on this page were not recomputed for it.
 A figure marked *est.*
 rests on the partition's abstract and timing models, as every figure of the
 top timed alone does, or on the SRAMs' timing views, which the kit gives at

@@ -97,7 +97,12 @@ its own buffer, and are balanced with the registers.
 
 Both levels build their trees with the same script. In the partition,
 free-running registers are grouped about 150 to a root buffer, and each group,
-clock gate and SRAM buffer is a branch. After the tree builder has run, leaf
+clock gate and SRAM buffer is a branch. After the tree builder has run, any
+register that it left on an upper-level net, beside buffers of the level below,
+is moved to the leaf net of the nearest buffer below that net, and the stage
+stops if one remains (run top-cts-1: at the top ``east_data_reg[304]`` sat
+alone beside 12 leaf buffers, 27 ps ahead of every other ``clk`` register, and
+set the hierarchy's ``clk`` skew of release 1.1). Then leaf
 buffers left more than 8 um from the middle of their registers are moved
 there, registers still over 55 ps of clock slew at SS get a leaf buffer of
 their own, and then delay buffers (BUFx2, about 18 ps each at SS) go ahead of
@@ -150,6 +155,14 @@ SS and 11.5 ps at FF; each copy's ``clk`` registers within 29.9 ps at SS and
 session of ``make check-skew``; the top's ``clk`` port registers within
 18.1 ps of their mean at SS in sign-off. Over all nine blocks ``clk`` spreads
 55.6 ps at SS and 41.7 ps at FF, and ``ring_clk`` 57.1 ps and 39.5 ps.
+
+Run release-5 (release 1.2) spends it so: each copy's ``clk`` registers
+within 29.3 ps at SS, the top's own within 31.9 ps at SS and 22.3 ps at FF
+once the tree builder's one upper-level register is moved to a leaf (68.2 ps at
+SS in release-3), and the top's ``clk`` port registers within 16.3 ps of their
+mean at SS in sign-off (46.9 ps in release-3). Over all nine blocks ``clk``
+spreads 55.2 ps at SS and 43.1 ps at FF, and ``ring_clk`` 51.4 ps and
+44.6 ps.
 
 Back end
 --------

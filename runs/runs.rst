@@ -48,6 +48,11 @@ top-final-10      lir_top     ECO route     --        --      --        0       
 pipe-final-8      lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     release 1.1, empty build, PASS
 top-final-11      lir_top     sign-off      +32.4     0       +10.0 ff  0          0     release 1.1, long wires wide, PASS
 top-cts-1         lir_top     clock tree    +25.6     0       +9.9 ff   --         --    upper-level sinks to leaves, clk 34.7 ps
+pipe-final-9      lir_pipe    sign-off      +13.5 fin 0       +5.6 ff   0          0     release-4, ECO differs from release-3, PASS
+top-final-12      lir_top     sign-off      +29.0 fin 0       +9.7 ff   0          0     release-4, slew 0.385 ns on one pin, FAIL
+pipe-final-10     lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     release 1.2 (release-5), PASS
+top-final-13      lir_top     sign-off      +32.5     0       +10.0 ff  0          0     release 1.2 (release-5), clk skew 55.2, PASS
+top-eco-1         lir_top     sign-off      +28.2     0       +10.0 ff  0          0     new long ECO nets wide, on release-4, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -56,8 +56,10 @@ setup WNS at SS                      +25.8 ps                 +25.6 ps
 hold WNS (worse corner)              +9.9 ps                  +9.9 ps
 ==================================== ======================== =========
 
-The routed result and the skew through the hierarchy are in run release-4,
-which builds this commit from an empty build folder.
+The routed result and the skew through the hierarchy are in the release runs
+that follow: release-4 built commit 627b7b1 from an empty build folder and
+stopped in the top's ECO wire session on a pin name, which commit b27a38f
+fixes; release-5 builds b27a38f from an empty build folder.
 
 Probe of the trunk rule's pieces, same session. The clock trunk rule's pieces
 were set against the supply straps of the lowest trunk layer (M5 in the

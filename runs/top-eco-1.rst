@@ -1,0 +1,46 @@
+top-eco-1: the ECO's new long nets at double width, on release-4's top
+======================================================================
+
+Question. Release-4's top failed sign-off's slew check on ``wire9859/A``
+(0.385 ns against 0.32 ns), the load of a 183 um net that the ECO's repair had
+made and the ECO route had laid single width on M2 and M3. Does giving every
+signal net without wires over 100 um the double-width rule in the ECO wire
+session clear it without a new miss?
+
+Run. Commit bb9f1bc on a copy of release-4's build folder (its partition and
+the top through the detailed route), ``make lir_top-gds`` then ``make
+lir_top-signoff``, 14 threads, at a lower priority beside release-5. The top's
+whole ECO stage ran again from the detailed route::
+
+    ECO wires: 19 nets without wires over 100.0 um
+    ECO wires: net11620, 183.1 um without wires, at double width
+    ECO wires: 4 nets given a stronger driver and double width, 28 long nets double width
+    ECO detailed route: 0 violations in 2649 s
+    7_eco: no pin over its slew limit
+    8_final: setup WNS 29.0 ps, TNS 0.0 ps; hold WNS 10.0 ps
+
+The session's line "28 data nets over 100.0 um on those paths" counts the 19
+nets without wires as well as the 9 on paths near a setup miss.
+
+Sign-off::
+
+    PASS  electrical   13 of 13 items passed, 601 s
+    SIGNOFF PASS lir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the worst slew now ``scan_out[0]`` at 0.309 ns at SS. The ECO route took
+2,649 s against 956 s in release-5, on a shared machine; how much of that the
+19 wider nets cost was not measured.
+
+=============================== ====================== ======================
+top                             release-4              top-eco-1
+=============================== ====================== ======================
+nets at double width in the ECO 13                     32
+ECO route violations            0                      0
+worst slew at SS                0.385 ns (wire9859/A)  0.309 ns (scan_out[0])
+setup, hold (sign-off)          passed                 +28.2 ps, +10.0 ps
+top sign-off                    FAIL (electrical)      SIGNOFF PASS, 30
+=============================== ====================== ======================
+
+This run is not a build from an empty folder. A second run of bb9f1bc's ECO
+on a copy of release-5's build was started to see that it keeps release-5's
+pass; see the table of runs for its outcome.

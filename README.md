@@ -11,63 +11,69 @@ has about 191,000 cells and 56 SRAM macros.
 
 ![lir_top routed: eight partitions in two rows with their SRAMs, the spine between them](runs/lir_top_small.png)
 
-The picture is the routed top of run top-final-6 with the partition of run
-pipe-final-4 in every copy: partitions pale blue with their SRAM macros in
+The picture is the routed top of run top-final-13 (release-5) with the partition of run
+pipe-final-10 in every copy: partitions pale blue with their SRAM macros in
 orange, the top's own cells green in the spine and channels, and the clock
 H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 `runs/lir_pipe_final.png` for the partition), drawn by `make pictures`.
 
 ## Status
 
-**Release 1.1 is commit 5df2231.** A fresh clone with an empty build folder
-built the partition (run pipe-final-8), its views, and the top on exactly those
-views (run top-final-11), ran sign-off at both levels and the project's own
-checks, and `signoff run --release` passed at both levels (run release-3). The
-build was not one uninterrupted `make signoff`: it began at commit b9bb9f2, and
-`make` was stopped and started again twice while the top's routed ECO scripts
-changed (before the partition's final stage, and before the top's ECO). Every
-stage whose result is in the release ran once on inputs equal to commit
-5df2231's, since the partition's inputs did not change between those commits;
-run release-3 lists the steps.
+**Release 1.2 is commit b27a38f.** One uninterrupted `make signoff` from a
+fresh clone with an empty build folder built the partition, its views, and the
+top on exactly those views, ran sign-off at both levels and the project's own
+checks; `signoff run --release` then passed at both levels, and `make
+handoff` and `make handoff-interfaces` passed on the same build (run
+release-5). Release 1.2 moves each register that the tree builder leaves on
+an upper level of the clock tree to a leaf net (run top-cts-1): at the top,
+`east_data_reg[304]` sat alone beside 12 leaf buffers, 27 ps ahead of every
+other `clk` register, and the `clk` skew through the hierarchy falls from
+86.9 ps to 55.2 ps at SS and from 57.2 ps to 43.1 ps at FF.
 
 **Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
 that keeps clock trunk wiring on its permitted layers, at the partition, at the
 top and on the merged layout. It stays open in `signoff/pending` after ten
-attempts. Every figure below comes from run release-3 at commit 5df2231 unless
-its row names another run; records are in `runs/`. Release 1.0 (commit
-2f9ced5, run release-1) also passed; run release-2 of its flow on a replaced
-machine missed one scan output by 2.5 ps, which release 1.1 closes by routing
-the scan outputs' long wires at double width on M2 and M3 in the top's ECO
-(runs top-final-9 to top-final-11).
+attempts. Every figure below comes from run release-5 at commit b27a38f unless
+its row names another run; records are in `runs/`.
+
+**The flow at the head of the repository is not release 1.2's.** Commit
+bb9f1bc, after the release, gives every net without wires over 100 um the
+double-width rule in the top's ECO wire session. It comes from run release-4
+(commit 627b7b1, then b27a38f), whose top failed sign-off's slew check on one
+pin, 0.385 ns against 0.32 ns, on a 183 um net that the ECO had made; release-5
+had no such net. The change was run only on release-4's top (run top-eco-1:
+no pin over its slew limit, SIGNOFF PASS), not from an empty build folder.
+Release 1.1 (commit 5df2231, run release-3) and release 1.0 (commit 2f9ced5,
+run release-1) also passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, top | at least 6,664 M descriptors/s | 6,666.7 | top bench `workload` |
 | throughput, partition | at least 833 M descriptors/s | 833.3 | partition bench `workload` |
 | pin-to-pin latency | at most 16 cycles, fixed | 13 for every descriptor | top bench, every run |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | top-final-11 sign-off |
-| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | pipe-final-8 sign-off |
-| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | pipe-final-8, top-final-11 sign-off |
-| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | pipe-final-8 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | top-final-11 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | pipe-final-8, top-final-11 |
-| setup at SS | slack 0 or better at sign-off | partition +10.8 ps, top +32.4 ps (scan outputs) | pipe-final-8, top-final-11 sign-off |
-| hold at SS, TT and FF | slack 0 or better | partition +5.3 ps, top +10.0 ps, both at FF | pipe-final-8, top-final-11 sign-off |
-| slew | at most 0.32 ns at every corner | partition worst 0.275 ns, top worst 0.287 ns, at SS | pipe-final-8, top-final-11 sign-off |
-| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 35.5 ps and 9.2 ps; top 43.3 ps and 33.6 ps | pipe-final-8, top-final-11 sign-off |
-| SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 0.86% of 25,588 | `make check-slvt-lir_*`, release-3 |
-| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-3 |
-| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-3 |
-| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 86.9 ps at SS and 57.2 ps at FF; `ring_clk` 51.6 and 44.5 ps | `make check-skew`, release-3 |
-| flat timing, both corners and modes | slack 0 or better | `func` SS setup +10.8 ps, FF hold +5.3 ps; `shift` SS setup +635.8 ps, FF hold +5.3 ps | `make check-flat-timing`, release-3 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 18 pieces over 1 um below M5, longest 3.1 um; top 65 below M6, longest 5.2 um; merged layout 225** | `make check-layout-rules-*`, release-3 |
-| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-3 |
-| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-3 |
-| static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.587% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.196% and 0.223% at its bumps | pipe-final-8, top-final-11 sign-off; `make lir_*-ir`, release-3 |
-| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-3 |
-| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | pipe-final-8, top-final-11, in `make signoff` and with `--release` |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-5 sign-off |
+| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release-5 sign-off |
+| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | release-5 sign-off |
+| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | release-5 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | release-5 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | release-5 |
+| setup at SS | slack 0 or better at sign-off | partition +10.8 ps, top +32.5 ps (scan outputs) | release-5 sign-off |
+| hold at SS, TT and FF | slack 0 or better | partition +5.3 ps, top +10.0 ps, both at FF | release-5 sign-off |
+| slew | at most 0.32 ns at every corner | partition worst 0.275 ns, top worst 0.290 ns, at SS | release-5 sign-off |
+| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 35.5 ps and 11.9 ps; top 33.2 ps and 37.0 ps (`clk` 16.3 ps, 46.9 ps in release-3) | release-5 sign-off |
+| SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 0.86% of 25,569 | `make check-slvt-lir_*`, release-5 |
+| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-5 |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-5 |
+| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 55.2 ps at SS and 43.1 ps at FF; `ring_clk` 51.4 and 44.6 ps | `make check-skew`, release-5 |
+| flat timing, both corners and modes | slack 0 or better | `func` SS setup +10.8 ps, FF hold +5.3 ps; `shift` SS setup +637.8 ps, FF hold +5.3 ps | `make check-flat-timing`, release-5 |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 18 pieces over 1 um below M5, longest 3.1 um; top 65 below M6, longest 4.9 um; merged layout 226** | `make check-layout-rules-*`, release-5 |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-5 |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-5 |
+| static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.587% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.196% and 0.223% at its bumps | release-5 sign-off; `make lir_*-ir`, release-5 |
+| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-5 |
+| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | release-5, in `make signoff` and with `--release` |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). No
@@ -127,8 +133,9 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 18 pieces over 1 um in the partition (longest 3.1 um) and 65 at the top (longest 5.2 um); 225 on the merged layout (release-3). Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). Ten attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); it is not in the flow. Release-2 read 22 and 49 pieces, top-final-9 18 and 68.
-- The detailed router's result did not repeat across machines: run release-2 of release 1.0's flow on a replaced machine turned the top's setup from +25.3 ps to -2.5 ps on one scan output and its `clk` skew through the hierarchy from 55.6 to 89.6 ps at SS. On this machine two builds from an empty folder (runs top-final-9 and release-3) gave the same partition figures (setup +10.8 ps, hold +5.3 ps) and the same top detailed route, net for net. The `clk` skew through the hierarchy stays at 86.9 ps at SS in release-3, within 100 ps; its earliest register is `east_data_reg[304]` at 412.9 ps, also the top register with the highest clock slew (52.7 ps at SS after the ECO), against 499.9 ps at the latest in a partition. The cause of the rise from 55.6 ps was not traced.
+- Clock trunk wiring below the permitted layers: 18 pieces over 1 um in the partition (longest 3.1 um) and 65 at the top (longest 4.9 um); 226 on the merged layout (release-5). Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). Ten attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); it is not in the flow. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1).
+- Runs do not always repeat on equal inputs. Run release-2 of release 1.0's flow on a replaced machine turned the top's setup from +25.3 ps to -2.5 ps on one scan output. On this machine, releases 3 and 5 built a partition that is byte for byte the same, but release-4's partition ECO, on the same clock tree, global and detailed route databases (byte for byte), differed from the detailed router's track assignment on and read setup +13.5 ps instead of +10.8 ps; the cause was not found. Release-4's top then failed sign-off on the slew of one pin of a net that its ECO had made (0.385 ns), which release-5's top did not have. The head of the repository widens such nets (commit bb9f1bc, run top-eco-1 on release-4's top only); a build of that commit from an empty folder is still to run.
+- The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5). The top's `ring_clk` registers spread 51.4 ps at SS (`u_root.u_node.reply_data_reg[43]` earliest at 418.5 ps); that spread was not traced.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
 - The top's trunk route ends with an overflow of 2, left to the detailed router, and writes its congestion report into the working folder as `sta::path_group_names`. The global router drops the double-spacing rule of one tap net (`clknet_0_clk_tap_3`) to clear congestion.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
