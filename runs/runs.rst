@@ -53,6 +53,7 @@ top-final-12      lir_top     sign-off      +29.0 fin 0       +9.7 ff   0       
 pipe-final-10     lir_pipe    sign-off      +10.8     0       +5.3 ff   0          0     release 1.2 (release-5), PASS
 top-final-13      lir_top     sign-off      +32.5     0       +10.0 ff  0          0     release 1.2 (release-5), clk skew 55.2, PASS
 top-eco-1         lir_top     sign-off      +28.2     0       +10.0 ff  0          0     new long ECO nets wide, on release-4, PASS
+top-eco-2         lir_top     sign-off      +40.5     0       +10.0 ff  0          0     same on release-5, no partition run, FAIL
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

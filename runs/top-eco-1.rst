@@ -41,6 +41,23 @@ setup, hold (sign-off)          passed                 +28.2 ps, +10.0 ps
 top sign-off                    FAIL (electrical)      SIGNOFF PASS, 30
 =============================== ====================== ======================
 
-This run is not a build from an empty folder. A second run of bb9f1bc's ECO
-on a copy of release-5's build was started to see that it keeps release-5's
-pass; see the table of runs for its outcome.
+This run is not a build from an empty folder. A second run of bb9f1bc's ECO,
+on a copy of release-5's build folder from which the sign-off folders had been
+removed, gave the top::
+
+    ECO wires: 13 nets without wires over 100.0 um
+    ECO detailed route: 0 violations in 1319 s
+    8_final: setup WNS 40.8 ps, TNS 0.0 ps; hold WNS 10.0 ps
+    PASS  electrical   13 of 13 items passed, 580 s
+    PASS  slack        30 of 30 items passed, 582 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lir_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 11.347, recorded as 326.89 (within 6.54)
+    SIGNOFF FAIL lir_top (not signed off): 28 passed; failed: levels, record
+
+Sign-off's setup slack was +40.5 ps and hold +10.0 ps, against +32.5 ps and
++10.0 ps in release-5, and the worst slew 0.290 ns. Both failures follow from
+the removed folders: the partition's own sign-off run was not in the copy, so
+``levels`` found none, and the power figure counted no partition. The
+partition's sign-off was not run again in that copy, so this is not a pass.

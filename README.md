@@ -44,7 +44,7 @@ double-width rule in the top's ECO wire session. It comes from run release-4
 (commit 627b7b1, then b27a38f), whose top failed sign-off's slew check on one
 pin, 0.385 ns against 0.32 ns, on a 183 um net that the ECO had made; release-5
 had no such net. The change was run only on release-4's top (run top-eco-1:
-no pin over its slew limit, SIGNOFF PASS), not from an empty build folder.
+no pin over its slew limit, SIGNOFF PASS) and on a copy of release-5's top (setup +40.5 ps, every design group passing, but `levels` and `record` failed since the copy held no partition sign-off run; run top-eco-1), not from an empty build folder.
 Release 1.1 (commit 5df2231, run release-3) and release 1.0 (commit 2f9ced5,
 run release-1) also passed.
 
