@@ -9,7 +9,7 @@ at both levels, and the project's own checks but for the trunk rule?
 Build (runs pipe-final-10 and top-final-13). A fresh clone at commit b27a38f, ``build/`` a link to an empty folder,
 every stage on the 14 threads pinned in the flow's makefile. ``make signoff``
 ran once, from 00:14 to 03:09 UTC (10,546 s; 7,056 s of flow stages), with no
-restart. Other sessions shared the machine for parts of it: release-4's top
+restart. Other sessions ran on the machine beside it for parts of it: release-4's top
 ECO and sign-off, ``make test`` and run top-eco-1, each at a lower priority.
 
 =========================================== ========= ============================

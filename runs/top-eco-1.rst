@@ -28,7 +28,7 @@ Sign-off::
     SIGNOFF PASS lir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the worst slew now ``scan_out[0]`` at 0.309 ns at SS. The ECO route took
-2,649 s against 956 s in release-5, on a shared machine; how much of that the
+2,649 s against 956 s in release-5, on a loaded machine; how much of that the
 19 wider nets cost was not measured.
 
 =============================== ====================== ======================
