@@ -58,8 +58,13 @@ The project's own checks::
     22 passed, 3 failed
 
 Every failing case of the checks was rejected, as it must be. The merged check
-counts 82 pieces at the top where the top's own check counts 65; the cause of
-the difference was not traced.
+counts 82 pieces at the top where the top's own check counts 65. Its log gives
+the difference: it walks the top's tree on through the partition clock pins, so
+the 16 nets from the trunk into those pins, which are leaf nets of the top's own
+tree, are trunk nets of the merged one, and 17 of the 82 pieces lie on them
+(longest 2.339 um, on ``u_pipe7_clk``)::
+
+    17 of the top's pieces are on its 16 nets into partition clock pins, longest 2.339 um on M5 at (492.528, 111.120)  u_pipe7_clk
 
 ======================================= ======================== ========================
 figure                                  release-3 (release 1.1)  release-5 (release 1.2)

@@ -54,6 +54,7 @@ pipe-final-10     lir_pipe    sign-off      +10.8     0       +5.3 ff   0       
 top-final-13      lir_top     sign-off      +32.5     0       +10.0 ff  0          0     release 1.2 (release-5), clk skew 55.2, PASS
 top-eco-1         lir_top     sign-off      +28.2     0       +10.0 ff  0          0     new long ECO nets wide, on release-4, PASS
 top-eco-2         lir_top     sign-off      +40.5     0       +10.0 ff  0          0     same on release-5, no partition run, FAIL
+top-ring-1        lir_top     timing probe  --        --      --        --         --    ring_clk spread 51.4 ps traced, release-5
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
