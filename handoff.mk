@@ -262,3 +262,9 @@ handoff-interfaces: $(foreach level,$(LEVELS),$(foreach corner,SS FF,$(HANDOFF)/
 
 handoff-clean:
 	rm -rf $(HANDOFF)
+
+# Figures of the integration notes, read from the build's reports, logs and hand-off as they
+# stand. It has no prerequisites, so it never remakes a stage.
+.PHONY: integration-figures
+integration-figures:
+	@$(PYTHON) scripts/handoff/integration_figures.py --build build

@@ -9,22 +9,16 @@ clocks, resets, descriptors and the control ring, route results away, and
 connect their scan chains and supplies. This page gives what you need for that.
 
 Every figure names the run that made it. The figures are those of release
-1.0: run pipe-final-4 for the partition and top-final-6 for the top, both
-SIGNOFF PASS, from one ``make signoff`` in an empty build folder (run
-release-1; see the table of runs). Release 1.1 (run release-3, commit
-5df2231) changed only the top's routed ECO, which routes the scan outputs' long
-wires at double width on M2 and M3; the figures on this page were not
-recomputed for it, and the README and run release-3 give its sign-off figures.
-Release 1.2 (run release-5, commit b27a38f) changed the clock tree stage,
-which moves a register that the tree builder leaves on an upper-level net to
-a leaf net; in release-5 the spread of ``clk`` over the block is 55.2 ps at SS
-and 43.1 ps at FF, and of ``ring_clk`` 51.4 ps and 44.6 ps, and ``make
-handoff-interfaces`` met every interface (scan at SS flat: setup +28.8 ps,
-hold +103.5 ps). The other figures on this page were not recomputed for it.
-A figure marked *est.*
-rests on the partition's abstract and timing models, as every figure of the
-top timed alone does, or on the SRAMs' timing views, which the kit gives at
-the typical corner only.
+1.2 (run release-5, commit b27a38f), which built the partition as run
+pipe-final-10 and the top as run top-final-13 in one ``make signoff`` from an
+empty build folder, both SIGNOFF PASS (see the table of runs). Figures from
+the hand-off and from the project's own checks name run release-5, which made
+them on the same build. ``make integration-figures`` prints every figure on
+this page from a build folder, each with the file it was read from, and says
+which figures no file of a build gives. Those keep the run that made them. A
+figure marked *est.* rests on the partition's abstract and timing models, as
+every figure of the top timed alone does, or on the SRAMs' timing views, which
+the kit gives at the typical corner only.
 
 What you receive
 ----------------
@@ -93,7 +87,7 @@ north  clocks, resets, ring, test, scan  148   M5, M7         x 280.236-289.744 
                                                                                  M7 0.064 um
 ====== ================================= ===== ============== ================== =============
 
-The figures are from the DEF of run top-final-6. Along the north edge, from
+The figures are from the DEF of run top-final-13. Along the north edge, from
 west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``, ``ring_clk``, ``ring_rst_n``, then the ring input and
 the ring output.
@@ -109,7 +103,7 @@ are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
 58.140 um, results from 73.068 to 128.556 um, and the clock, reset, ring, test
 and scan pins between them. Its supply pins are 19 VDD and 19 VSS straps on M6.
 The abstract blocks M1 to M6 over the whole outline. The copies stand as
-follows (run top-final-6):
+follows (run top-final-13):
 
 ============================== =========== ===========
 copies                         origin y    orientation
@@ -126,25 +120,25 @@ Clocks
 
 ``clk`` (1.2 ns) and ``ring_clk`` (10 ns) enter on the north edge over the
 middle channel and run down it to the spine. From the middle of the spine an
-H-tree of BUFx16f with segments of 70.9 um on M6 and M7 carries each clock to
+H-tree of BUFx16f with segments of 70.85 um on M6 and M7 carries each clock to
 a node under each column of partition clock pins, and from there to the two
 partition pins and to a tap for the top's own registers nearest that column.
 The taps are balanced against the partition pins plus the partition's own
 insertion at SS, the middle of the minimum and maximum clock tree paths in
 its timing model, and the branches are reported at SS and FF. In run
-top-final-6 the eight ``clk`` pins arrive at 283.0 to 284.2 ps at SS and 170.6
-to 171.6 ps at FF at the clock tree stage, the eight ``ring_clk`` pins at 311.8
-to 330.1 ps and 186.0 to 195.9 ps, and the ``clk`` branches lie within 11.3 ps
-at SS and 11.5 ps at FF.
+top-final-13 the eight ``clk`` pins arrive at 282.8 to 284.2 ps at SS and 170.4
+to 171.6 ps at FF at the clock tree stage, the eight ``ring_clk`` pins at 324.3
+to 330.4 ps and 193.2 to 196.3 ps, and the ``clk`` branches lie within 7.7 ps
+at SS and 10.5 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     202.3 / 243.9 ps         438.0 ps *est.*       449.8 to 505.5 ps
-TT     151.1 / 184.0 ps         326.4 ps *est.*       not run
-FF     121.2 / 149.5 ps         262.8 ps *est.*       269.6 to 311.3 ps
+SS     202.5 / 242.7 ps         432.0 ps *est.*       444.6 to 499.8 ps
+TT     151.3 / 183.0 ps         322.3 ps *est.*       not run
+FF     121.5 / 149.7 ps         259.7 ps *est.*       265.2 to 308.3 ps
 ====== ======================== ===================== ==========================
 
 Insertion of ``ring_clk``:
@@ -152,20 +146,21 @@ Insertion of ``ring_clk``:
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     122.8 / 149.7 ps         380.8 ps *est.*       394.5 to 451.5 ps
-TT     93.1 / 116.2 ps          286.6 ps *est.*       not run
-FF     76.0 / 97.2 ps           233.3 ps *est.*       240.8 to 280.3 ps
+SS     123.0 / 150.3 ps         403.0 ps *est.*       418.5 to 469.9 ps
+TT     93.3 / 116.7 ps          302.4 ps *est.*       not run
+FF     76.2 / 97.6 ps           245.5 ps *est.*       249.1 to 293.7 ps
 ====== ======================== ===================== ==========================
 
 The partition columns are the minimum and maximum clock tree paths of the
-timing models of run pipe-final-4, from the partition's clock pin. The top
-columns are from the sign-off run of top-final-6, as the mean arrival at the
+timing models of run pipe-final-10, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-13, as the mean arrival at the
 top's port registers (1,066 for ``clk``, 34 for ``ring_clk``), which the port
-budgets below count from. The flat columns are from ``make check-skew`` on run
-top-final-6 with the partition of pipe-final-4: the late arrival, with its 5%
-derate, at every register and SRAM clock pin of the top and of the eight
-copies. The spread of ``clk`` over the block is 55.6 ps at SS and 41.7 ps at
-FF, and of ``ring_clk`` 57.1 ps and 39.5 ps, within the 100 ps budget.
+budgets below count from. The flat columns are from ``make check-skew`` in run
+release-5, on top-final-13 with the partition of pipe-final-10: the late
+arrival, with its 5% derate, at every register and SRAM clock pin of the top
+and of the eight copies. The spread of ``clk`` over the block is 55.2 ps at SS
+and 43.1 ps at FF, and of ``ring_clk`` 51.4 ps and 44.6 ps, within the 100 ps
+budget.
 
 Port budgets
 ------------
@@ -250,9 +245,9 @@ number is odd.
 53                    ``ring_clk`` the top's own                 579
 ===================== ============ ============================= ========================
 
-Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-4 and
-top-final-6, and ``make scan-shift`` shifted through all 54 chains of their
-routed netlists on those lengths (run release-1). Only ``func`` and ``shift`` are signed off. Capture,
+Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-10 and
+top-final-13, and ``make scan-shift`` shifted through all 54 chains of their
+routed netlists on those lengths (run release-5). Only ``func`` and ``shift`` are signed off. Capture,
 with ``test_mode`` high and ``scan_en`` low, is not timed.
 
 Reserved tracks
@@ -269,9 +264,10 @@ M7    vertical    0.064 um     0.016 um       0.016 + 0.256 n um    the top (the
                                                                     has no M7)
 ===== =========== ============ ============== ===================== =========================
 
-Run top-final-6 has no wire on any of the top's 1,112 reserved M6 and 2,223
-reserved M7 tracks, and run pipe-final-4 none on the partition's 411; the
-merged check found none on the top's grid in all eight copies.
+Run top-final-13 has no wire on any of the top's 1,112 reserved M6 and 2,223
+reserved M7 tracks, and run pipe-final-10 none on the partition's 411. The
+merged check of run release-5 found none on the top's grid in all eight
+copies.
 
 Inside the block the partitions keep the top's grid. A partition's reserved M6
 tracks lie at 0.016 + 0.256 m um from its lower edge. In R0 they fall on the
@@ -305,23 +301,23 @@ Both sign-off runs solve it at TT with ideal supplies at the level's own pins
 ===== ========================= ========================= =============== ========================
 rail  partition, 1% share       top, 2% share             used of 3%      run
 ===== ========================= ========================= =============== ========================
-VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-4,
-                                                                          top-final-6 sign-off
-VSS   0.588% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-4,
-                                                                          top-final-6 sign-off
+VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-10,
+                                                                          top-final-13 sign-off
+VSS   0.587% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-10,
+                                                                          top-final-13 sign-off
 ===== ========================= ========================= =============== ========================
 
 The partition's figure rests on its sign-off power of 39.4 mW at TT, of which
 sign-off gives 33.8 mW to the SRAMs, whose power comes from their typical
-views. The top's figure counts the top's own 11.4 mW and the eight copies at
-the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.9 mW in
+views. The top's figure counts the top's own 11.3 mW and the eight copies at
+the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.8 mW in
 all. Fed at the M9 pins, its worst drops are on VDD at ``u_pipe6`` and on VSS
 at ``u_pipe5``, where sign-off puts each copy's current in the middle of the
 copy. The project's own IR check (``make lir_top-ir``) feeds each rail at its
 66 bumps on the 50 um pitch instead of at every M9 pin, and spreads each copy's
 current along its M6 supply pins, as the partition draws it. On the placed grid
-of top-final-6, with its power at placement and the copies at their own IR
-check's 39.8 mW, it reads 0.196% on VDD and 0.213% on VSS (run release-1). It
+of top-final-13, with its power at placement and the copies at their own IR
+check's 39.8 mW, it reads 0.196% on VDD and 0.223% on VSS (run release-5). It
 ties each copy's pins together, so it treats a copy as one node, and a fixed
 spread of the current under a copy would read more (run top-ir-1).
 
@@ -357,26 +353,31 @@ The hand-off's ``rules/`` folder holds the scripts that apply them and those
 that check them, and the hand-off's ``README.txt`` gives the commands. From the repository,
 ``make check-layout-rules-lir_pipe`` and ``make check-layout-rules-lir_top``
 check each level's final database, and ``make check-layout-rules-merged``
-the top with the partition's layout in each copy. Run pipe-final-4 keeps the
-padding beside all 466 padded cells of the partition, run top-final-6 beside
-all 477 of the top, and the merged layout beside all 4,205.
+the top with the partition's layout in each copy. Run pipe-final-10 keeps the
+padding beside all 466 padded cells of the partition, run top-final-13 beside
+all 477 of the top, and the merged layout of run release-5 beside all 4,205.
 
 Open items
 ----------
 
-Both sign-off runs pass. The items below are those of ``signoff/pending`` and
-the open items of the Kingussie-LIR overview, and what preparing the hand-off
-found.
+Both sign-off runs pass. The items below are those of ``signoff/pending``, the
+open items of the Kingussie-LIR overview that bear on integration, and what
+preparing the hand-off found.
 
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             partition 17 pieces over 1 um below M5,       pipe-final-4,
-                               longest 3.1 um; top 46 below M6, longest      top-final-6
-                               21.2 um; merged layout 199
-repeatability                  two builds of the partition from the same     top-final-5,
-                               inputs differed after the detailed route      pipe-final-4
-                               (ECO setup +15.0 and +11.6 ps)
+clock trunk layers             partition 18 pieces over 1 um below M5,       release-5
+                               longest 3.1 um; top 65 below M6, longest
+                               4.9 um; merged layout 226
+repeatability                  builds from equal inputs can differ, and the  release-4,
+                               partition's ECO on the same routed            release-5
+                               databases read setup +13.5 ps and +10.8 ps
+``ring_clk`` at the top        the top's own registers spread 51.4 ps at     release-5
+                               SS, not traced
+top's own IR check             takes each copy as one node, and a hand       top-ir-1
+                               estimate with an even current under a copy
+                               gives under 0.4%
 top's own logic                34% above its planned size, mostly the 24     top-final-1
                                counter pairs
 SRAM layouts and views         empty cells in the GDS, timing views at TT    all
@@ -394,19 +395,19 @@ interface both ways in ``func``: through the models, as sign-off does, and flat,
 with the partition's netlist and SPEF under each copy. The flat session takes
 its port delays from the same reference register as the top's sign-off. Each
 figure is the worst slack over the paths through the interface's pins in all
-eight copies, from the databases of runs pipe-final-4 and top-final-6 and the
-hand-off's SPEF.
+eight copies, from the databases of runs pipe-final-10 and top-final-13 and the
+hand-off's SPEF (run release-5).
 
 Setup:
 
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +637.4 ps   +598.8 ps   +883.0 ps   +852.9 ps
-results out of the partitions      +537.0 ps   +532.0 ps   +747.3 ps   +745.9 ps
-time base and resets into them     +180.9 ps   +136.7 ps   +521.1 ps   +496.5 ps
-ring between nodes                 +9,313.8 ps +9,279.4 ps +9,559.0 ps +9,536.2 ps
-scan into and out of them          +25.3 ps    +21.3 ps    +202.0 ps   +199.9 ps
+descriptors into the partitions    +648.5 ps   +610.0 ps   +889.8 ps   +861.7 ps
+results out of the partitions      +518.1 ps   +513.8 ps   +723.1 ps   +720.4 ps
+time base and resets into them     +202.9 ps   +162.1 ps   +547.6 ps   +524.2 ps
+ring between nodes                 +9,300.7 ps +9,263.3 ps +9,554.2 ps +9,530.5 ps
+scan into and out of them          +32.5 ps    +28.8 ps    +242.1 ps   +240.3 ps
 ================================== =========== =========== =========== ===========
 
 Hold:
@@ -414,19 +415,20 @@ Hold:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +87.4 ps    +75.1 ps    +33.1 ps    +24.1 ps
-results out of the partitions      +50.6 ps    +36.7 ps    +21.4 ps    +14.3 ps
-time base and resets into them     +134.3 ps   +140.9 ps   +71.1 ps    +69.3 ps
-ring between nodes                 +170.6 ps   +163.4 ps   +89.3 ps    +85.6 ps
-scan into and out of them          +97.7 ps    +99.8 ps    +50.0 ps    +51.6 ps
+descriptors into the partitions    +90.6 ps    +74.2 ps    +31.9 ps    +23.0 ps
+results out of the partitions      +53.0 ps    +38.9 ps    +21.9 ps    +14.9 ps
+time base and resets into them     +139.2 ps   +146.2 ps   +80.3 ps    +81.7 ps
+ring between nodes                 +154.7 ps   +147.6 ps   +78.2 ps    +74.8 ps
+scan into and out of them          +101.2 ps   +103.5 ps   +52.0 ps    +53.2 ps
 ================================== =========== =========== =========== ===========
 
 Every interface passes both ways at both corners. The models are optimistic on
-most interfaces: at SS they give 44.2 ps more setup slack than flat timing on
-the time base and resets, 38.6 ps more on descriptors, 34.4 ps more on the ring
-and 4.0 ps more on scan, and 13.9 ps more hold slack on results; at FF they give
-9.0 ps more hold slack on descriptors and 7.1 ps more on results. Leave at least
-45 ps of setup and 14 ps of hold on these interfaces when you time the block
-through the models, or time it flat. In runs pipe-final-1 and top-final-1 the
+most interfaces. At SS they give 40.8 ps more setup slack than flat timing on
+the time base and resets, 38.5 ps more on descriptors, 37.4 ps more on the ring,
+4.3 ps more on results and 3.7 ps more on scan, and 16.4 ps more hold slack on
+descriptors and 14.1 ps more on results. At FF they give 8.9 ps more hold slack
+on descriptors and 7.0 ps more on results. Leave at least 41 ps of setup and
+17 ps of hold on these interfaces when you time the block through the models,
+or time it flat. In runs pipe-final-1 and top-final-1 the
 models gave up to 69 ps more setup slack at SS and 9.4 ps more hold slack at
 FF, and flat timing missed on scan and results.

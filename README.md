@@ -111,6 +111,7 @@ Other targets:
 | `make vectors` | the reference model's scenarios in `tests/cases` |
 | `make pictures` | the layout pictures in `runs/` |
 | `make handoff` | the hand-off to chip integration in `build/handoff/`, with its manifest |
+| `make integration-figures` | nothing, but prints the figures of the integration notes from `build/` with the file each was read from |
 
 Keep `build/` as a link to a folder outside the checkout. Stages are redone when
 the content of their committed inputs changes, not their dates.
