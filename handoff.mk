@@ -6,8 +6,9 @@ HANDOFF_OPENROAD = openroad -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# Runs that made the databases; name the release run here when it replaces them
-HANDOFF_RUNS := pipe-final-4 top-final-6
+# Runs that made the databases. A run gets its name in its record, after the build, so name
+# them on the command line (make handoff HANDOFF_RUNS="pipe-final-10 top-final-13")
+HANDOFF_RUNS ?=
 
 # The kit has one set of extraction rules, with one model, so every corner is extracted
 # with it, as sign-off does
@@ -103,7 +104,7 @@ Kingussie-LIR hand-off
 ======================
 
 This folder holds lir_top, with its eight copies of the partition lir_pipe, as
-built by these runs: $(HANDOFF_RUNS). MANIFEST.txt lists every file with its
+built by $(if $(HANDOFF_RUNS),these runs: $(HANDOFF_RUNS),runs not named here). MANIFEST.txt lists every file with its
 size, its sha256 checksum, the make target that wrote it and where it came
 from. Logs of the sessions that wrote the SPEF and SDC files are in logs/,
 which the manifest leaves out.

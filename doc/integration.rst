@@ -373,8 +373,9 @@ clock trunk layers             partition 18 pieces over 1 um below M5,       rel
 repeatability                  builds from equal inputs can differ, and the  release-4,
                                partition's ECO on the same routed            release-5
                                databases read setup +13.5 ps and +10.8 ps
-``ring_clk`` at the top        the top's own registers spread 51.4 ps at     release-5
-                               SS, not traced
+``ring_clk`` at the top        the top's own registers spread 51.4 ps at     release-5,
+                               SS; the ring input registers next to the      top-ring-1
+                               ring pins arrive last, through a repeater
 top's own IR check             takes each copy as one node, and a hand       top-ir-1
                                estimate with an even current under a copy
                                gives under 0.4%

@@ -110,8 +110,8 @@ Other targets:
 | `make signoff` | both levels through GDS, their sign-off runs and the project's own checks with their failing cases; it runs outside CI |
 | `make vectors` | the reference model's scenarios in `tests/cases` |
 | `make pictures` | the layout pictures in `runs/` |
-| `make handoff` | the hand-off to chip integration in `build/handoff/`, with its manifest |
-| `make integration-figures` | nothing, but prints the figures of the integration notes from `build/` with the file each was read from |
+| `make handoff` | the hand-off to chip integration in `build/handoff/`, with its manifest; `HANDOFF_RUNS="..."` names the runs that built it |
+| `make integration-figures` | prints the figures of the integration notes from `build/`, each with the file it was read from, and builds nothing |
 
 Keep `build/` as a link to a folder outside the checkout. Stages are redone when
 the content of their committed inputs changes, not their dates.
@@ -138,7 +138,7 @@ Each miss is in `signoff/pending` with its figure and cause.
 - Runs do not always repeat on equal inputs. Run release-2 of release 1.0's flow on a replaced machine turned the top's setup from +25.3 ps to -2.5 ps on one scan output. On this machine, releases 3 and 5 built a partition that is byte for byte the same, but release-4's partition ECO, on the same clock tree, global and detailed route databases (byte for byte), differed from the detailed router's track assignment on and read setup +13.5 ps instead of +10.8 ps; the cause was not found. Release-4's top then failed sign-off on the slew of one pin of a net that its ECO had made (0.385 ns), which release-5's top did not have. The head of the repository widens such nets (commit bb9f1bc, run top-eco-1 on release-4's top only); a build of that commit from an empty folder is still to run.
 - The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5). The top's `ring_clk` registers spread 51.4 ps at SS, within the 100 ps budget. Its ends are the 65 registers of one tap, 418.5 to 422.2 ps, and 15 ring input registers and the ring reset synchronizer in the middle channel next to the ring pins, which the tree from the spine reaches through a repeater at 468.4 to 469.9 ps (run top-ring-1). A tap of their own from the trunk's entry was not tried.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
-- The top's trunk route ends with an overflow of 2, left to the detailed router, and writes its congestion report into the working folder as `sta::path_group_names`. The global router drops the double-spacing rule of one tap net (`clknet_0_clk_tap_3`) to clear congestion.
+- The global router turns off the double-spacing rule of six of the top's trunk nets to reduce congestion (`clk_tap_0`, `clk_tap_1`, `clk_tap_3`, `clknet_1_0_0_clk_tap_3`, `clknet_1_1_0_clk_tap_3` and `clknet_0_ring_clk_tap_3`; GRT-0273 in run top-final-13), so those nets keep single spacing. The top's trunk route ended with an overflow of 0 in top-final-13, against 2 in release-1.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
 - The kit's SRAMs have no layout and timing views at TT only, so figures that rest on them are estimates.
 
