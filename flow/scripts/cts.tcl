@@ -117,6 +117,7 @@ proc report_clock_tree {file} {
     set values [lsort -real [dict get $times $key]]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict set means $clock $corner $mean
+    dict set ::clock_spreads "$clock at $corner" [expr {[lindex $values end] - [lindex $values 0]}]
     lappend lines [format "%s at %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
       $clock $corner [llength $values] [lindex $values 0] [lindex $values end] $mean \
       [expr {[lindex $values end] - [lindex $values 0]}]]
@@ -425,41 +426,76 @@ proc upper_level_sinks {} {
   return $found
 }
 
-# Follow the nearest buffer down to a leaf net, one with no buffer of a lower level
-proc nearest_leaf_net {buffers x y} {
-  while {1} {
-    set best {}
-    foreach inst $buffers {
-      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-      lassign [location_of $inst] bx by
-      set distance [expr {hypot($bx - $x, $by - $y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} { set best [list $inst $distance] }
-    }
-    if {$best eq {}} { return {} }
-    set net {}
-    foreach output [[lindex $best 0] getITerms] {
-      if {[$output isOutputSignal]} { set net [$output getNet] }
-    }
-    set buffers {}
+# Collect the leaf nets of the clock trees, those whose loads hold no tree cell or partition,
+# with their drivers' locations, grouped by clock port or, behind a clock gate, by the gate.
+# Returns {group of each tree net, leaf nets of each group}.
+proc clock_leaf_nets {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set leaves {}
+  set pending {}
+  foreach port {clk ring_clk} { lappend pending [list [[$block findBTerm $port] getNet] $port] }
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net group
+    dict set groups [$net getName] $group
+    set leaf 1
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![string match clkload* [$inst getName]] && [is_tree_cell $inst]} {
-        lappend buffers $inst
+      if {[string match clkload* [$inst getName]]} continue
+      if {[[$inst getMaster] isBlock]} {
+        set leaf 0
+      } elseif {[is_tree_cell $inst]} {
+        set leaf 0
+        set below [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : $group}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $below]
+          }
+        }
       }
     }
-    if {![llength $buffers]} { return $net }
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL"} {
+      dict lappend leaves $group [list $net {*}[location_of [$driver getInst]]]
+    }
   }
+  return [list $groups $leaves]
 }
 
-# Move each such register to the leaf net of the nearest buffer below its net, at the depth
-# of its neighbours
+# Move each such register to the leaf net of its clock, or of its clock gate, whose driver is
+# nearest. The nearest buffer below its own net can lead far off: at the top a long-wire
+# repeater beside ring_reset_n_reg fed only the leaves of the ring input registers 90 um north
+# (run release-6), and the register arrived 130 ps after the rest of ring_clk. A register
+# with no leaf buffer within a leaf group's span gets a leaf buffer of its own on its net, at
+# the depth of its neighbours, since a long leaf net would be split later one level deeper.
+set sink_reach 20.0
 set moved_sinks 0
+set buffered_sinks 0
+lassign [clock_leaf_nets] tree_groups leaf_nets
 foreach {net buffers sinks} [upper_level_sinks] {
+  set group [dict get $tree_groups [$net getName]]
+  if {![dict exists $leaf_nets $group]} { error "[$net getName]: no leaf net in the tree of $group" }
   foreach iterm $sinks {
+    set name [[$iterm getInst] getName]
     lassign [location_of [$iterm getInst]] x y
-    set leaf [nearest_leaf_net $buffers $x $y]
-    if {$leaf eq {}} { error "[$net getName]: no leaf net below it for [[$iterm getInst] getName]" }
-    puts "Upper-level sink: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+    set best {}
+    foreach entry [dict get $leaf_nets $group] {
+      lassign $entry leaf bx by
+      set distance [expr {hypot($bx - $x, $by - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+    }
+    lassign $best leaf distance
+    if {$distance > $sink_reach} {
+      buffer_loads [list $iterm] BUFx8_ASAP7_75t_L clock_sink_$buffered_sinks [list $x $y]
+      puts [format "Upper-level sink: %s given a leaf buffer on %s, nearest leaf driver %.1f um away" \
+        $name [$net getName] $distance]
+      incr buffered_sinks
+      continue
+    }
+    puts [format "Upper-level sink: %s moved from %s to %s, driver %.1f um away" \
+      $name [$net getName] [$leaf getName] $distance]
     $iterm disconnect
     $iterm connect $leaf
     incr moved_sinks
@@ -469,7 +505,7 @@ set left [upper_level_sinks]
 if {[llength $left]} {
   error "registers still on upper-level clock nets: [lmap {net buffers sinks} $left {$net getName}]"
 }
-puts "Upper-level sinks: $moved_sinks moved to leaf nets, none left"
+puts "Upper-level sinks: $moved_sinks moved to leaf nets, $buffered_sinks given a leaf buffer, none left"
 
 # Move each tree buffer that drives only sinks to the middle of them, where the level's
 # settings ask for it. The builder leaves some at their branch point, far from their
@@ -655,9 +691,14 @@ global_connect
 check_supplies
 check_constraints flow
 
-# Report and save
+# Report and save. A level whose own registers spread beyond the 100 ps skew budget of the
+# whole hierarchy cannot pass the skew check, so the stage stops.
 estimate_parasitics -placement
 report_clock_tree $out/reports/5_cts_clock.rpt
+set spread_limit 100.0
+dict for {key spread} $::clock_spreads {
+  if {$spread > $spread_limit} { error [format "%s: registers spread %.1f ps, over %.1f ps" $key $spread $spread_limit] }
+}
 report_corner_slack 5_cts
 report_stage_timing 5_cts
 write_db $out/5_cts.odb
