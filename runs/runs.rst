@@ -55,6 +55,9 @@ top-final-13      lir_top     sign-off      +32.5     0       +10.0 ff  0       
 top-eco-1         lir_top     sign-off      +28.2     0       +10.0 ff  0          0     new long ECO nets wide, on release-4, PASS
 top-eco-2         lir_top     sign-off      +40.5     0       +10.0 ff  0          0     same on release-5, no partition run, FAIL
 top-ring-1        lir_top     timing probe  --        --      --        --         --    ring_clk spread 51.4 ps traced, release-5
+pipe-final-11     lir_pipe    final         +11.6     0       +5.7 ff   0          --    release-6, ECO differs again, no sign-off
+top-final-14      lir_top     clock tree    +40.6     0       +9.7 ff   --         --    release-6, ring_clk spread 141.5, stopped
+top-cts-2         lir_top     clock tree    +40.6     0       +9.7 ff   --         --    bce78d8 on release-6's top, ring_clk 65.6
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
