@@ -99,16 +99,21 @@ Both levels build their trees with the same script. In the partition,
 free-running registers are grouped about 150 to a root buffer, and each group,
 clock gate and SRAM buffer is a branch. After the tree builder has run, any
 register that it left on an upper-level net, beside buffers of the level below,
-is moved to the leaf net of the nearest buffer below that net, and the stage
+is moved to the leaf net of its clock whose driver is nearest, and the stage
 stops if one remains (run top-cts-1: at the top ``east_data_reg[304]`` sat
 alone beside 12 leaf buffers, 27 ps ahead of every other ``clk`` register, and
-set the hierarchy's ``clk`` skew of release 1.1). Then leaf
+set the hierarchy's ``clk`` skew of release 1.1). A register with no leaf
+driver within 20 um gets a leaf buffer of its own on its net instead (run
+release-6: ``ring_reset_n_reg``, 58 um from the nearest leaf driver, spread
+``ring_clk`` over 141.5 ps when it was hung on a far leaf net). Then leaf
 buffers left more than 8 um from the middle of their registers are moved
 there, registers still over 55 ps of clock slew at SS get a leaf buffer of
 their own, and then delay buffers (BUFx2, about 18 ps each at SS) go ahead of
 every branch that arrives early, until each clock's branches are within half a
 buffer of the latest branch that has no delay buffer. The branches are
-reported at SS and at FF.
+reported at SS and at FF, and the stage stops if a level's own registers of
+one clock spread more than the 100 ps budget of the hierarchy at either
+corner.
 
 The top's clock is a designed trunk rather than the tree builder's. Each clock
 comes down the middle channel through one BUFx16f to the middle of the spine,
