@@ -638,6 +638,67 @@ proc report_branches {} {
   }
 }
 
+# Mark the tree nets as clock nets, so that the estimates below use the clock layers' wire
+# resistance on the trunk and on the nets that insert_buffer and the clock net repair made.
+# Balanced on signal wire estimates, the 150 um of such nets to the ring input registers
+# came out 40 ps early once marked (run release-7).
+proc mark_clock_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach clock_port {clk ring_clk} {
+    set pending [list [[$block findBTerm $clock_port] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      $net setSigType CLOCK
+      incr count
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $count
+}
+mark_clock_nets
+
+# Give every subtree that no branch covers a branch of its own. The builder can clone a tap
+# buffer beside the tap and move far registers onto the clone, out of reach of the tap's
+# delay buffers: in run release-7 the 16 ring input registers arrived 100 ps before the rest
+# of ring_clk that way.
+set covered {}
+set branch_roots {}
+dict for {name branch} $branches {
+  lassign $branch clock root
+  dict set branch_roots $root 1
+  foreach sink [tree_sinks $root] { dict set covered $sink 1 }
+}
+proc cover_subtrees {net clock} {
+  global branches branch_roots covered
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $branch_roots $iterm]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock] || ![is_tree_cell $inst]} {
+      if {![dict exists $covered $iterm]} { puts "Uncovered sink: [$inst getName] on [$net getName]" }
+      continue
+    }
+    set sinks [tree_sinks $iterm]
+    set open [llength [lmap sink $sinks {expr {[dict exists $covered $sink] ? [continue] : $sink}}]]
+    if {!$open} continue
+    if {$open == [llength $sinks]} {
+      dict set branches [$inst getName] [list $clock $iterm]
+      puts "Uncovered subtree: [$inst getName] on [$net getName], $open sinks, balanced as a branch"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { cover_subtrees [$output getNet] $clock }
+    }
+  }
+}
+foreach clock_port {clk ring_clk} { cover_subtrees [[$block findBTerm $clock_port] getNet] $clock_port }
+
 # Balance before and after legalizing
 dict for {name branch} $branches {
   lassign $branch clock root
@@ -652,22 +713,7 @@ balance_branches
 report_branches
 
 # Mark the tree nets as clock nets, which global routing keeps on M5 and M6 above the leaves
-set clock_nets 0
-foreach clock_port {clk ring_clk} {
-  set pending [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    $net setSigType CLOCK
-    incr clock_nets
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      }
-    }
-  }
-}
-puts "Clock nets: $clock_nets"
+puts "Clock nets: [mark_clock_nets]"
 
 # Reread the constraints, so that port budgets count from the built tree
 set ::clock_tree_built 1
