@@ -58,6 +58,9 @@ top-ring-1        lir_top     timing probe  --        --      --        --      
 pipe-final-11     lir_pipe    final         +11.6     0       +5.7 ff   0          --    release-6, ECO differs again, no sign-off
 top-final-14      lir_top     clock tree    +40.6     0       +9.7 ff   --         --    release-6, ring_clk spread 141.5, stopped
 top-cts-2         lir_top     clock tree    +40.6     0       +9.7 ff   --         --    bce78d8 on release-6's top, ring_clk 65.6
+pipe-final-12     lir_pipe    final         +16.5     0       +5.7 ff   0          --    release-7, ECO differs again, no sign-off
+top-final-15      lir_top     clock tree    --        --      --        --         --    release-7, ring_clk 134.0, guard stopped it
+top-cts-3         lir_top     clock tree    +36.5     0       +10.0 ff  --         --    07a374f on release-7's top, ring_clk 35.3
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
