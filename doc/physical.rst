@@ -108,7 +108,11 @@ release-6: ``ring_reset_n_reg``, 58 um from the nearest leaf driver, spread
 ``ring_clk`` over 141.5 ps when it was hung on a far leaf net). Then leaf
 buffers left more than 8 um from the middle of their registers are moved
 there, registers still over 55 ps of clock slew at SS get a leaf buffer of
-their own, and then delay buffers (BUFx2, about 18 ps each at SS) go ahead of
+their own, and every subtree whose registers no branch covers becomes a branch
+too (run release-7: the tree builder had put the 16 ring input registers on a
+clone of their tap buffer, 100 ps ahead of the tap). The tree's nets are
+marked as clock nets, so that the estimates use the clock layers' wire
+resistance, and then delay buffers (BUFx2, about 18 ps each at SS) go ahead of
 every branch that arrives early, until each clock's branches are within half a
 buffer of the latest branch that has no delay buffer. The branches are
 reported at SS and at FF, and the stage stops if a level's own registers of
