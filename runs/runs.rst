@@ -61,6 +61,8 @@ top-cts-2         lir_top     clock tree    +40.6     0       +9.7 ff   --      
 pipe-final-12     lir_pipe    final         +16.5     0       +5.7 ff   0          --    release-7, ECO differs again, no sign-off
 top-final-15      lir_top     clock tree    --        --      --        --         --    release-7, ring_clk 134.0, guard stopped it
 top-cts-3         lir_top     clock tree    +36.5     0       +10.0 ff  --         --    07a374f on release-7's top, ring_clk 35.3
+pipe-final-13     lir_pipe    sign-off      +11.7     0       +5.5 ff   0          0     release 1.3 (release-8), PASS
+top-final-16      lir_top     sign-off      +23.2     0       +10.0 ff  0          0     release 1.3 (release-8), ring_clk 52.7, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
