@@ -96,4 +96,5 @@ tap as in release-5 (run top-ring-1).
 
 ``make handoff-interfaces`` met every interface at SS and FF through the
 models and flat; the least margin is scan at SS flat, setup +19.0 ps. ``make
-test`` was not run on this commit in this build session.
+test``, in another clone at commit af12ef6 (07a374f's flow with the release's
+records), gave 12 passed, 0 failed.
