@@ -466,8 +466,8 @@ proc clock_leaf_nets {} {
 
 # Move each such register to the leaf net of its clock, or of its clock gate, whose driver is
 # nearest. The nearest buffer below its own net can lead far off: at the top a long-wire
-# repeater beside ring_reset_n_reg fed only the leaves of the ring input registers 90 um north
-# (run release-6), and the register arrived 130 ps after the rest of ring_clk. A register
+# repeater beside ring_reset_n_reg fed only the leaves of the ring input registers, 70 to 115 um
+# north (run release-6), and the register arrived 130 ps after the rest of ring_clk. A register
 # with no leaf buffer within a leaf group's span gets a leaf buffer of its own on its net, at
 # the depth of its neighbours, since a long leaf net would be split later one level deeper.
 set sink_reach 20.0

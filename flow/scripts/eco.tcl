@@ -114,15 +114,21 @@ foreach inst [$block getInsts] {
     lappend macro_inputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
   }
 }
+
+# Take the late pins in the order of their names. Sorted as the timer's object handles, which
+# are memory addresses, the buffers and their nets were made in another order and under other
+# names from build to build, and the detailed router then routed the same edits differently
+# (run eco-det-1).
 set late_pins {}
 if {[llength $macro_inputs]} {
   foreach path_end [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $macro_hold_margin] {
-    lappend late_pins [$path_end pin]
+    lappend late_pins [get_full_name [$path_end pin]]
   }
 }
 set index 0
-foreach pin [lsort -unique $late_pins] {
+foreach pin_name [lsort -dictionary -unique $late_pins] {
+  set pin [sta::find_pin $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
   set box [$iterm getBBox]
   set location [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
