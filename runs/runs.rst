@@ -63,6 +63,8 @@ top-final-15      lir_top     clock tree    --        --      --        --      
 top-cts-3         lir_top     clock tree    +36.5     0       +10.0 ff  --         --    07a374f on release-7's top, ring_clk 35.3
 pipe-final-13     lir_pipe    sign-off      +11.7     0       +5.5 ff   0          0     release 1.3 (release-8), PASS
 top-final-16      lir_top     sign-off      +23.2     0       +10.0 ff  0          0     release 1.3 (release-8), ring_clk 52.7, PASS
+eco-det-1         lir_pipe    routed ECO    +9.6      0       +5.2 ff   --         0     two sessions, same database once fixed
+trunk-probe-1     both        layout probe  --        --      --        --         --    trunk pieces off their guides, release-8
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
