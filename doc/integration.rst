@@ -370,9 +370,11 @@ item                           figure                                        run
 clock trunk layers             partition 17 pieces over 1 um below M5,       release-8
                                longest 2.8 um; top 58 below M6, longest
                                4.0 um; merged layout 211
-repeatability                  builds from equal inputs can differ, and the  releases 4 to 8
-                               partition's ECO on the same routed
-                               databases read setup +10.8 to +16.5 ps
+repeatability                  until commit 1fddcbd the partition's ECO      eco-det-1,
+                               differed between builds on the same routed    release-9
+                               database (setup +10.8 to +16.5 ps); since,
+                               it writes the same database; a second top
+                               build on equal inputs was not run
 ``ring_clk`` at the top        the top's own registers spread 46.6 ps at     release-8,
                                SS (51.4 ps in release-5, where the ring      top-ring-1
                                input registers next to the ring pins
