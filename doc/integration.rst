@@ -8,12 +8,12 @@ logic in the spine between the rows. You place the two blocks, feed them
 clocks, resets, descriptors and the control ring, route results away, and
 connect their scan chains and supplies. This page gives what you need for that.
 
-Every figure names the run that made it. The figures are those of release
-1.3 (run release-8, commit 07a374f), which built the partition as run
-pipe-final-13 and the top as run top-final-16 in one ``make signoff`` from an
-empty build folder, both SIGNOFF PASS (see the table of runs). Figures from
-the hand-off and from the project's own checks name run release-8, which made
-them on the same build. ``make integration-figures`` prints every figure on
+Every figure names the run that made it. The figures are those of run
+release-9 (commit 1fddcbd), which built the partition as run pipe-final-14 and
+the top as run top-final-17 in one ``make signoff`` from an empty build folder,
+both SIGNOFF PASS (see the table of runs). Figures from the hand-off and from
+the project's own checks name run release-9, which made them on the same
+build. ``make integration-figures`` prints every figure on
 this page from a build folder, each with the file it was read from, and says
 which figures no file of a build gives. Those keep the run that made them. A
 figure marked *est.* rests on the partition's abstract and timing models, as
@@ -87,7 +87,7 @@ north  clocks, resets, ring, test, scan  148   M5, M7         x 280.236-289.744 
                                                                                  M7 0.064 um
 ====== ================================= ===== ============== ================== =============
 
-The figures are from the DEF of run top-final-16. Along the north edge, from
+The figures are from the DEF of run top-final-17. Along the north edge, from
 west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``, ``ring_clk``, ``ring_rst_n``, then the ring input and
 the ring output.
@@ -103,7 +103,7 @@ are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
 58.140 um, results from 73.068 to 128.556 um, and the clock, reset, ring, test
 and scan pins between them. Its supply pins are 19 VDD and 19 VSS straps on M6.
 The abstract blocks M1 to M6 over the whole outline. The copies stand as
-follows (run top-final-16):
+follows (run top-final-17):
 
 ============================== =========== ===========
 copies                         origin y    orientation
@@ -120,25 +120,26 @@ Clocks
 
 ``clk`` (1.2 ns) and ``ring_clk`` (10 ns) enter on the north edge over the
 middle channel and run down it to the spine. From the middle of the spine an
-H-tree of BUFx16f with segments of 70.85 um on M6 and M7 carries each clock to
+H-tree of BUFx16f on M6 and M7 carries each clock to
 a node under each column of partition clock pins, and from there to the two
 partition pins and to a tap for the top's own registers nearest that column.
 The taps are balanced against the partition pins plus the partition's own
 insertion at SS, the middle of the minimum and maximum clock tree paths in
 its timing model, and the branches are reported at SS and FF. In run
-top-final-16 the eight ``clk`` pins arrive at 282.8 to 284.2 ps at SS and 170.4
-to 171.6 ps at FF at the clock tree stage, the eight ``ring_clk`` pins at 311.0
-to 326.2 ps and 185.2 to 194.8 ps, and the ``clk`` branches lie within 11.4 ps
-at SS and 7.5 ps at FF.
+top-final-17 the buffers along the spine stand 70.79 to 70.90 um apart for
+``clk`` and 70.58 to 71.12 um apart for ``ring_clk``. At the clock tree stage
+the eight ``clk`` pins arrive at 283.0 to 284.3 ps at SS and 170.6 to 171.7 ps
+at FF, the eight ``ring_clk`` pins at 307.9 to 325.8 ps and 184.6 to 193.9 ps,
+and the ``clk`` branches lie within 11.5 ps at SS and 12.7 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     202.2 / 242.6 ps         434.0 ps *est.*       443.9 to 501.1 ps
-TT     151.2 / 182.9 ps         323.9 ps *est.*       not run
-FF     121.4 / 149.6 ps         261.1 ps *est.*       265.0 to 309.2 ps
+SS     203.7 / 243.5 ps         421.9 ps *est.*       439.7 to 503.8 ps
+TT     153.1 / 183.6 ps         314.8 ps *est.*       not run
+FF     123.2 / 150.0 ps         253.9 ps *est.*       262.5 to 310.5 ps
 ====== ======================== ===================== ==========================
 
 Insertion of ``ring_clk``:
@@ -146,20 +147,20 @@ Insertion of ``ring_clk``:
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     122.8 / 149.8 ps         381.3 ps *est.*       397.3 to 450.0 ps
-TT     93.2 / 116.3 ps          287.3 ps *est.*       not run
-FF     76.1 / 97.3 ps           234.1 ps *est.*       243.0 to 279.5 ps
+SS     123.0 / 150.0 ps         387.2 ps *est.*       400.6 to 452.6 ps
+TT     93.3 / 116.5 ps          291.6 ps *est.*       not run
+FF     76.2 / 97.4 ps           237.6 ps *est.*       244.9 to 281.6 ps
 ====== ======================== ===================== ==========================
 
 The partition columns are the minimum and maximum clock tree paths of the
-timing models of run pipe-final-13, from the partition's clock pin. The top
-columns are from the sign-off run of top-final-16, as the mean arrival at the
+timing models of run pipe-final-14, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-17, as the mean arrival at the
 top's port registers (1,066 for ``clk``, 34 for ``ring_clk``), which the port
 budgets below count from. The flat columns are from ``make check-skew`` in run
-release-8, on top-final-16 with the partition of pipe-final-13: the late
+release-9, on top-final-17 with the partition of pipe-final-14: the late
 arrival, with its 5% derate, at every register and SRAM clock pin of the top
-and of the eight copies. The spread of ``clk`` over the block is 57.2 ps at SS
-and 44.2 ps at FF, and of ``ring_clk`` 52.7 ps and 36.5 ps, within the 100 ps
+and of the eight copies. The spread of ``clk`` over the block is 64.1 ps at SS
+and 48.0 ps at FF, and of ``ring_clk`` 52.1 ps and 36.7 ps, within the 100 ps
 budget.
 
 Port budgets
@@ -245,9 +246,9 @@ number is odd.
 53                    ``ring_clk`` the top's own                 579
 ===================== ============ ============================= ========================
 
-Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-13 and
-top-final-16, and ``make scan-shift`` shifted through all 54 chains of their
-routed netlists on those lengths (run release-8). Only ``func`` and ``shift`` are signed off. Capture,
+Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-14 and
+top-final-17, and ``make scan-shift`` shifted through all 54 chains of their
+routed netlists on those lengths (run release-9). Only ``func`` and ``shift`` are signed off. Capture,
 with ``test_mode`` high and ``scan_en`` low, is not timed.
 
 Reserved tracks
@@ -264,9 +265,9 @@ M7    vertical    0.064 um     0.016 um       0.016 + 0.256 n um    the top (the
                                                                     has no M7)
 ===== =========== ============ ============== ===================== =========================
 
-Run top-final-16 has no wire on any of the top's 1,112 reserved M6 and 2,223
-reserved M7 tracks, and run pipe-final-13 none on the partition's 411. The
-merged check of run release-8 found none on the top's grid in all eight
+Run top-final-17 has no wire on any of the top's 1,112 reserved M6 and 2,223
+reserved M7 tracks, and run pipe-final-14 none on the partition's 411. The
+merged check of run release-9 found none on the top's grid in all eight
 copies.
 
 Inside the block the partitions keep the top's grid. A partition's reserved M6
@@ -301,23 +302,23 @@ Both sign-off runs solve it at TT with ideal supplies at the level's own pins
 ===== ========================= ========================= =============== ========================
 rail  partition, 1% share       top, 2% share             used of 3%      run
 ===== ========================= ========================= =============== ========================
-VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-13,
-                                                                          top-final-16 sign-off
-VSS   0.588% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-13,
-                                                                          top-final-16 sign-off
+VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-14,
+                                                                          top-final-17 sign-off
+VSS   0.587% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-14,
+                                                                          top-final-17 sign-off
 ===== ========================= ========================= =============== ========================
 
 The partition's figure rests on its sign-off power of 39.4 mW at TT, of which
 sign-off gives 33.8 mW to the SRAMs, whose power comes from their typical
-views. The top's figure counts the top's own 11.3 mW and the eight copies at
-the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.8 mW in
+views. The top's figure counts the top's own 11.4 mW and the eight copies at
+the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.9 mW in
 all. Fed at the M9 pins, its worst drops are on VDD at ``u_pipe6`` and on VSS
 at ``u_pipe5``, where sign-off puts each copy's current in the middle of the
 copy. The project's own IR check (``make lir_top-ir``) feeds each rail at its
 66 bumps on the 50 um pitch instead of at every M9 pin, and spreads each copy's
 current along its M6 supply pins, as the partition draws it. On the placed grid
-of top-final-16, with its power at placement and the copies at their own IR
-check's 39.8 mW, it reads 0.196% on VDD and 0.219% on VSS (run release-8). It
+of top-final-17, with its power at placement and the copies at their own IR
+check's 39.8 mW, it reads 0.207% on VDD and 0.220% on VSS (run release-9). It
 ties each copy's pins together, so it treats a copy as one node, and a fixed
 spread of the current under a copy would read more (run top-ir-1).
 
@@ -353,9 +354,9 @@ The hand-off's ``rules/`` folder holds the scripts that apply them and those
 that check them, and the hand-off's ``README.txt`` gives the commands. From the repository,
 ``make check-layout-rules-lir_pipe`` and ``make check-layout-rules-lir_top``
 check each level's final database, and ``make check-layout-rules-merged``
-the top with the partition's layout in each copy. Run pipe-final-13 keeps the
-padding beside all 466 padded cells of the partition, run top-final-16 beside
-all 477 of the top, and the merged layout of run release-8 beside all 4,205.
+the top with the partition's layout in each copy. Run pipe-final-14 keeps the
+padding beside all 466 padded cells of the partition, run top-final-17 beside
+all 477 of the top, and the merged layout of run release-9 beside all 4,205.
 
 Open items
 ----------
@@ -367,15 +368,16 @@ preparing the hand-off found.
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             partition 17 pieces over 1 um below M5,       release-8
-                               longest 2.8 um; top 58 below M6, longest
-                               4.0 um; merged layout 211
+clock trunk layers             21 pieces over 1 um below M5 in the           release-9
+                               partition, longest 2.8 um, 42 below M6 at
+                               the top, longest 3.4 um, and 227 in the
+                               merged layout
 repeatability                  until commit 1fddcbd the partition's ECO      eco-det-1,
-                               differed between builds on the same routed    release-9
-                               database (setup +10.8 to +16.5 ps); since,
-                               it writes the same database; a second top
-                               build on equal inputs was not run
-``ring_clk`` at the top        the top's own registers spread 46.6 ps at     release-8,
+                               differed between builds on the same routed    release-9,
+                               database (setup +10.8 to +16.5 ps). It now    top-final-18
+                               writes the same database, and a second top
+                               build wrote the same final database
+``ring_clk`` at the top        the top's own registers spread 52.1 ps at     release-9,
                                SS (51.4 ps in release-5, where the ring      top-ring-1
                                input registers next to the ring pins
                                arrived last, through a repeater)
@@ -399,19 +401,19 @@ interface both ways in ``func``: through the models, as sign-off does, and flat,
 with the partition's netlist and SPEF under each copy. The flat session takes
 its port delays from the same reference register as the top's sign-off. Each
 figure is the worst slack over the paths through the interface's pins in all
-eight copies, from the databases of runs pipe-final-13 and top-final-16 and the
-hand-off's SPEF (run release-8).
+eight copies, from the databases of runs pipe-final-14 and top-final-17 and the
+hand-off's SPEF (run release-9).
 
 Setup:
 
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +605.3 ps   +563.7 ps   +885.0 ps   +863.9 ps
-results out of the partitions      +493.5 ps   +487.6 ps   +716.1 ps   +707.7 ps
-time base and resets into them     +222.3 ps   +181.3 ps   +566.7 ps   +543.2 ps
-ring between nodes                 +9,327.5 ps +9,292.8 ps +9,571.7 ps +9,547.7 ps
-scan into and out of them          +23.2 ps    +19.0 ps    +235.1 ps   +233.0 ps
+descriptors into the partitions    +592.5 ps   +549.8 ps   +881.3 ps   +859.7 ps
+results out of the partitions      +478.6 ps   +474.0 ps   +703.0 ps   +699.4 ps
+time base and resets into them     +185.6 ps   +140.8 ps   +533.0 ps   +507.7 ps
+ring between nodes                 +9,334.5 ps +9,299.7 ps +9,581.6 ps +9,563.0 ps
+scan into and out of them          +47.0 ps    +43.5 ps    +246.7 ps   +245.2 ps
 ================================== =========== =========== =========== ===========
 
 Hold:
@@ -419,20 +421,20 @@ Hold:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +87.6 ps    +73.3 ps    +30.8 ps    +21.9 ps
-results out of the partitions      +50.1 ps    +36.0 ps    +20.2 ps    +13.1 ps
-time base and resets into them     +129.1 ps   +136.1 ps   +74.8 ps    +76.5 ps
-ring between nodes                 +158.0 ps   +150.8 ps   +81.8 ps    +78.1 ps
-scan into and out of them          +91.9 ps    +94.8 ps    +49.5 ps    +54.7 ps
+descriptors into the partitions    +82.3 ps    +72.5 ps    +29.7 ps    +20.9 ps
+results out of the partitions      +62.0 ps    +48.0 ps    +26.0 ps    +18.9 ps
+time base and resets into them     +140.6 ps   +150.3 ps   +71.9 ps    +72.6 ps
+ring between nodes                 +160.0 ps   +152.9 ps   +84.7 ps    +81.0 ps
+scan into and out of them          +95.0 ps    +98.6 ps    +48.2 ps    +47.8 ps
 ================================== =========== =========== =========== ===========
 
 Every interface passes both ways at both corners. The models are optimistic on
-most interfaces. At SS they give 41.6 ps more setup slack than flat timing on
-descriptors, 41.0 ps more on the time base and resets, 34.7 ps more on the
-ring, 5.9 ps more on results and 4.2 ps more on scan, and 14.3 ps more hold
-slack on descriptors and 14.1 ps more on results. At FF they give 8.9 ps more
-hold slack on descriptors and 7.1 ps more on results. Leave at least 42 ps of
-setup and 15 ps of hold on these interfaces when you time the block through the models,
+most interfaces. At SS they give 44.8 ps more setup slack than flat timing on
+the time base and resets, 42.7 ps more on descriptors, 34.8 ps more on the
+ring, 4.6 ps more on results and 3.5 ps more on scan, and 14.0 ps more hold
+slack on results and 9.8 ps more on descriptors. At FF they give 8.8 ps more
+hold slack on descriptors and 7.1 ps more on results. Leave at least 45 ps of
+setup and 14 ps of hold on these interfaces when you time the block through the models,
 or time it flat. In runs pipe-final-1 and top-final-1 the
 models gave up to 69 ps more setup slack at SS and 9.4 ps more hold slack at
 FF, and flat timing missed on scan and results.

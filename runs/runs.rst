@@ -65,6 +65,9 @@ pipe-final-13     lir_pipe    sign-off      +11.7     0       +5.5 ff   0       
 top-final-16      lir_top     sign-off      +23.2     0       +10.0 ff  0          0     release 1.3 (release-8), ring_clk 52.7, PASS
 eco-det-1         lir_pipe    routed ECO    +9.6      0       +5.2 ff   --         0     two sessions, same database once fixed
 trunk-probe-1     both        layout probe  --        --      --        --         --    trunk pieces off their guides, release-8
+pipe-final-14     lir_pipe    sign-off      +11.9     0       +5.2 ff   0          0     release 1.4 (release-9), ECO repeats, PASS
+top-final-17      lir_top     sign-off      +47.0     0       +9.9 ff   0          0     release 1.4 (release-9), PASS
+top-final-18      lir_top     final         +46.8     0       +9.9 ff   0          0     top-final-17 again, same database
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

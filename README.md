@@ -11,39 +11,36 @@ has about 191,000 cells and 56 SRAM macros.
 
 ![lir_top routed: eight partitions in two rows with their SRAMs, the spine between them](runs/lir_top_small.png)
 
-The picture is the routed top of run top-final-16 (release-8) with the partition of run
-pipe-final-13 in every copy: partitions pale blue with their SRAM macros in
+The picture is the routed top of run top-final-17 (release-9) with the partition of run
+pipe-final-14 in every copy: partitions pale blue with their SRAM macros in
 orange, the top's own cells green in the spine and channels, and the clock
 H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 `runs/lir_pipe_final.png` for the partition), drawn by `make pictures`.
 
 ## Status
 
-**Release 1.3 is commit 07a374f.** One uninterrupted `make signoff` from a
+**Release 1.4 is commit 1fddcbd.** One uninterrupted `make signoff` from a
 fresh clone with an empty build folder built the partition, its views, and the
 top on exactly those views, ran sign-off at both levels and the project's own
 checks; `signoff run --release` then passed at both levels, and `make
 handoff` and `make handoff-interfaces` passed on the same build (run
-release-8). Release 1.3 changes the clock tree stage in three ways. A
-register that the tree builder leaves on an upper-level net goes to the
-nearest leaf net of its clock, or gets a leaf buffer of its own when no leaf
-driver lies within 20 um (run release-6, where the old rule hung
-`ring_reset_n_reg` on a leaf net 70 to 115 um away). Every subtree that no
-branch covers is balanced as a branch, and the tree's nets are estimated as
-clock nets while balancing (run release-7, where the tree builder had put the
-16 ring input registers on a clone of their tap buffer, 100 ps early). The
-stage stops when a level's own registers of one clock spread more than the
-100 ps budget, which stopped release-7 instead of a failing build. The top's
-ECO also gives every long net that it makes double width (commit bb9f1bc, run
-top-eco-1).
+release-9). Release 1.4 makes the partition's routed ECO repeat. It used to
+take the SRAM inputs that get a hold buffer in an order set by memory
+addresses, so builds from equal inputs routed the ECO differently (run
+eco-det-1). Now the partition's ECO wrote the same database byte for byte in
+three sessions, and a second build of the top on release-9's partition wrote
+the same final database as release-9's (run top-final-18). Release 1.3
+(commit 07a374f, run release-8) brought the clock tree stage's handling of
+registers on upper-level nets and of uncovered subtrees, and its 100 ps
+spread guard (runs release-6 and release-7).
 
 **Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
 that keeps clock trunk wiring on its permitted layers, at the partition, at the
 top and on the merged layout. It stays open in `signoff/pending` after ten
-attempts. Every figure below comes from run release-8 at commit 07a374f unless
-its row names another run; records are in `runs/`. Release 1.2 (commit
+attempts. Every figure below comes from run release-9 at commit 1fddcbd unless
+its row names another run; records are in `runs/`. Release 1.3 (commit 07a374f, run release-8), release 1.2 (commit
 b27a38f, run release-5), release 1.1 (commit 5df2231, run release-3) and
 release 1.0 (commit 2f9ced5, run release-1) also passed.
 
@@ -52,27 +49,27 @@ release 1.0 (commit 2f9ced5, run release-1) also passed.
 | throughput, top | at least 6,664 M descriptors/s | 6,666.7 | top bench `workload` |
 | throughput, partition | at least 833 M descriptors/s | 833.3 | partition bench `workload` |
 | pin-to-pin latency | at most 16 cycles, fixed | 13 for every descriptor | top bench, every run |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-8 sign-off |
-| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release-8 sign-off |
-| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | release-8 sign-off |
-| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | release-8 |
-| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | release-8 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | release-8 |
-| setup at SS | slack 0 or better at sign-off | partition +11.7 ps, top +23.2 ps (scan outputs) | release-8 sign-off |
-| hold at SS, TT and FF | slack 0 or better | partition +5.5 ps, top +10.0 ps, both at FF | release-8 sign-off |
-| slew | at most 0.32 ns at every corner | partition worst 0.274 ns, top worst 0.299 ns, at SS | release-8 sign-off |
-| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 35.6 ps and 10.7 ps; top 32.3 ps and 29.4 ps (`clk` 15.5 ps, 46.9 ps in release-3) | release-8 sign-off |
-| SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 0.90% of 25,417 | `make check-slvt-lir_*`, release-8 |
-| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-8 |
-| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-8 |
-| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 57.2 ps at SS and 44.2 ps at FF; `ring_clk` 52.7 and 36.5 ps | `make check-skew`, release-8 |
-| flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.7 ps, FF hold +5.5 ps; `shift` SS setup +636.0 ps, FF hold +5.5 ps | `make check-flat-timing`, release-8 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 17 pieces over 1 um below M5, longest 2.8 um; top 58 below M6, longest 4.0 um; merged layout 211** | `make check-layout-rules-*`, release-8 |
-| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-8 |
-| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-8 |
-| static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.587% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.196% and 0.219% at its bumps | release-8 sign-off; `make lir_*-ir`, release-8 |
-| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-8 |
-| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | release-8, in `make signoff` and with `--release` |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-9 sign-off |
+| mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release-9 sign-off |
+| coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | release-9 sign-off |
+| cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | release-9 |
+| cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | release-9 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | release-9 |
+| setup at SS | slack 0 or better at sign-off | partition +11.9 ps, top +47.0 ps (scan outputs) | release-9 sign-off |
+| hold at SS, TT and FF | slack 0 or better | partition +5.2 ps, top +9.9 ps, both at FF | release-9 sign-off |
+| slew | at most 0.32 ns at every corner | partition worst 0.277 ns, top worst 0.296 ns, at SS | release-9 sign-off |
+| clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 34.9 ps and 10.6 ps; top 30.9 ps and 30.2 ps (`clk` 16.9 ps, 46.9 ps in release-3) | release-9 sign-off |
+| SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 1.00% of 25,686 | `make check-slvt-lir_*`, release-9 |
+| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-9 |
+| plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-9 |
+| skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 64.1 ps at SS and 48.0 ps at FF; `ring_clk` 52.1 and 36.7 ps | `make check-skew`, release-9 |
+| flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.9 ps, FF hold +5.2 ps; `shift` SS setup +646.8 ps, FF hold +5.2 ps | `make check-flat-timing`, release-9 |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | **partition 21 pieces over 1 um below M5, longest 2.8 um; top 42 below M6, longest 3.4 um; merged layout 227** | `make check-layout-rules-*`, release-9 |
+| reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-9 |
+| padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-9 |
+| static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.587% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.207% and 0.220% at its bumps | release-9 sign-off; `make lir_*-ir`, release-9 |
+| scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-9 |
+| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | release-9, in `make signoff` and with `--release` |
 
 The RTL is frozen at commit af97e9c (the full RTL of the partition and the
 top; the later commit b26458d changed only the design description). No
@@ -133,9 +130,9 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Clock trunk wiring below the permitted layers: 17 pieces over 1 um in the partition (longest 2.8 um) and 58 at the top (longest 4.0 um); 211 on the merged layout (release-8). In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). Ten attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); it is not in the flow. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
-- Runs did not always repeat on equal inputs: the partition's routed ECO differed in releases 4, 6, 7 and 8 from releases 3 and 5 on byte-identical routed databases (setup +10.8 to +16.5 ps at the final stage), and the top, built on the partition's timing models, differed with it. The cause was the order of the ECO's SRAM hold buffers, taken from the timer's object handles, which are memory addresses, so the buffers' names and creation order changed from session to session (run eco-det-1). Since commit 1fddcbd the ECO takes the pins by name: two ECO sessions on 7 threads and release-9's on the flow's 14 wrote the same database byte for byte. A second build of the top on equal inputs was not run, so the top's repeatability rests on the partition's; release-2's top difference on a replaced machine (setup +25.3 to -2.5 ps on one scan output) came before the fix and was not traced on its own.
-- The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5; release-8 57.2 ps). In release-5 the top's `ring_clk` registers spread 51.4 ps at SS, within the 100 ps budget. Its ends were the 65 registers of one tap, 418.5 to 422.2 ps, and 15 ring input registers and the ring reset synchronizer in the middle channel next to the ring pins, which the tree from the spine reached through a repeater at 468.4 to 469.9 ps (run top-ring-1). A tap of their own from the trunk's entry was not tried. Release-8 reads 52.7 ps at SS through the hierarchy.
+- Clock trunk wiring below the permitted layers: 21 pieces over 1 um in the partition (longest 2.8 um) and 42 at the top (longest 3.4 um); 227 on the merged layout (release-9). Release-8 read 17, 58 and 211. In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). Ten attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What is left in the partition is pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); it is not in the flow. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
+- Runs did not always repeat on equal inputs: the partition's routed ECO differed in releases 4, 6, 7 and 8 from releases 3 and 5 on byte-identical routed databases (setup +10.8 to +16.5 ps at the final stage), and the top, built on the partition's timing models, differed with it. The cause was the order of the ECO's SRAM hold buffers, taken from the timer's object handles, which are memory addresses, so the buffers' names and creation order changed from session to session (run eco-det-1). Since commit 1fddcbd the ECO takes the pins by name: two ECO sessions on 7 threads and release-9's on the flow's 14 wrote the same database byte for byte. A second build of the top from its floorplan on release-9's partition (run top-final-18) wrote the same final database and netlist byte for byte, and a GDS that differs only in the time stamps of its library and structure headers. A second build of the partition from an empty folder was not run, but its databases up to the detailed route were byte for byte those of release-8. Release-2's top difference on a replaced machine (setup +25.3 to -2.5 ps on one scan output) came before the fix and was not traced on its own.
+- The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5; release-8 57.2 ps). In release-5 the top's `ring_clk` registers spread 51.4 ps at SS, within the 100 ps budget. Its ends were the 65 registers of one tap, 418.5 to 422.2 ps, and 15 ring input registers and the ring reset synchronizer in the middle channel next to the ring pins, which the tree from the spine reached through a repeater at 468.4 to 469.9 ps (run top-ring-1). A tap of their own from the trunk's entry was not tried. Release-8 reads 52.7 ps at SS through the hierarchy, release-9 52.1 ps, and `clk` 64.1 ps in release-9.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
 - The global router turns off the double-spacing rule of six of the top's trunk nets to reduce congestion (`clk_tap_0`, `clk_tap_1`, `clk_tap_3`, `clknet_1_0_0_clk_tap_3`, `clknet_1_1_0_clk_tap_3` and `clknet_0_ring_clk_tap_3`; GRT-0273 in run top-final-13), so those nets keep single spacing. The top's trunk route ended with an overflow of 0 in top-final-13, against 2 in release-1.
 - The top's own logic is 34% above its planned size, mostly in the 24 counter pairs.
