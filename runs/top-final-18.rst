@@ -8,7 +8,8 @@ Build. A second clone at commit 1fddcbd, with a build folder holding a copy of
 release-9's whole partition folder (its final databases, GDS and views) and
 the top's synthesized netlist with its content stamp. ``make lir_top-gds``
 then rebuilt the top from its floorplan to its GDS on the 14 pinned threads,
-from 16:06 to 17:20 UTC, while release-9's own checks and then its release runs ran beside it.
+from 16:06 to 17:20 UTC, while release-9's own checks and then its release
+runs ran beside it.
 
 =========================== ================ ================
 file                        release-9        top-final-18
