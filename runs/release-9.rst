@@ -96,5 +96,5 @@ not traced further and stays within the 100 ps budget.
 
 ``make handoff-interfaces`` met every interface at SS and FF through the
 models and flat; the least margin is scan at SS flat, setup +43.5 ps. ``make
-test`` was run in another clone at the commit that carries these records;
-its result is in the README.
+test``, in another clone at commit dffdf24 (1fddcbd's flow with the
+release's records), gave 12 passed, 0 failed.
