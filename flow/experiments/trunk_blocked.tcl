@@ -39,6 +39,60 @@ foreach net $trunk_nets {
 }
 puts "windows: [llength $windows]"
 
+# With SEPARATION (um), windows of two pins of one net that overlap or come closer than it are
+# cut back to either side of the middle between the pins along the axis where they lie further
+# apart, so that a strip of blockage parts them and the router cannot run from one pin to the
+# next below the trunk layers. Pins closer than the separation keep their windows. Cutting the
+# windows of every pair of pins, a buffer's input and output among them, left 90 violations
+# that the router did not clear.
+if {[info exists ::env(SEPARATION)]} {
+  set separation [expr {round($::env(SEPARATION) * [$block getDbUnitsPerMicron])}]
+  set pin_boxes {}
+  set pin_nets {}
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend pin_nets [$net getName]
+    }
+  }
+  set order [lsort -integer -indices -index 0 $pin_boxes]
+  set reach [expr {2 * $window + $separation}]
+  set cuts 0
+  for {set a 0} {$a < [llength $order]} {incr a} {
+    set i [lindex $order $a]
+    lassign [lindex $pin_boxes $i] ix0 iy0 ix1 iy1
+    for {set b [expr {$a + 1}]} {$b < [llength $order]} {incr b} {
+      set j [lindex $order $b]
+      lassign [lindex $pin_boxes $j] jx0 jy0 jx1 jy1
+      if {$jx0 - $ix1 >= $reach} break
+      if {[lindex $pin_nets $i] ne [lindex $pin_nets $j]} continue
+      set gx [expr {max($jx0 - $ix1, $ix0 - $jx1)}]
+      set gy [expr {max($jy0 - $iy1, $iy0 - $jy1)}]
+      if {$gx >= $reach || $gy >= $reach} continue
+      if {max($gx, $gy) <= $separation} continue
+      # Cut along the axis of the larger gap; lo is the window below or left of the middle
+      if {$gx >= $gy} {
+        if {$jx0 - $ix1 >= $ix0 - $jx1} { set lo $i; set hi $j; set middle [expr {($ix1 + $jx0) / 2}] } \
+        else { set lo $j; set hi $i; set middle [expr {($jx1 + $ix0) / 2}] }
+        set lo_edge 2; set hi_edge 0
+      } else {
+        if {$jy0 - $iy1 >= $iy0 - $jy1} { set lo $i; set hi $j; set middle [expr {($iy1 + $jy0) / 2}] } \
+        else { set lo $j; set hi $i; set middle [expr {($jy1 + $iy0) / 2}] }
+        set lo_edge 3; set hi_edge 1
+      }
+      set lo_box [lindex $windows $lo]
+      lset lo_box $lo_edge [expr {min([lindex $lo_box $lo_edge], $middle - $separation / 2)}]
+      lset windows $lo $lo_box
+      set hi_box [lindex $windows $hi]
+      lset hi_box $hi_edge [expr {max([lindex $hi_box $hi_edge], $middle + $separation - $separation / 2)}]
+      lset windows $hi $hi_box
+      incr cuts
+    }
+  }
+  puts "windows cut apart: $cuts pairs, separation $::env(SEPARATION) um"
+}
+
 # Block the lower layers inside the trunk guides' area and outside the windows, band by band;
 # with GUIDE_AREA=0 the whole core is blocked outside the windows
 set core [$block getCoreArea]
@@ -107,47 +161,20 @@ puts "obstructions: [llength $blocks] on each of [lmap layer $layers {$layer get
 # Route the trunk alone
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set start [clock seconds]
-detailed_route -verbose 1 -output_drc $out/reports/trunk_blocked_drc.rpt
+# END_ITER stops the router early: violations against the blockages go with them, and the
+# route of the other nets (trunk_kept.tcl) clears what is left
+set end_iter [expr {[info exists ::env(END_ITER)] ? [list -droute_end_iter $::env(END_ITER)] : {}}]
+detailed_route -verbose 1 -output_drc $out/reports/trunk_blocked_drc.rpt {*}$end_iter
 puts "trunk pass: [drt::detailed_route_num_drvs] violations in [expr {[clock seconds] - $start}] s"
 
 # Drop the blockages, give the other nets their guides back
 foreach obstruction $created { odb::dbObstruction_destroy $obstruction }
 foreach guide $kept_guides { odb::dbGuide_create {*}$guide }
 
-# Hold the trunk for the route of the other nets: mark each trunk net special and copy its
-# wiring into special wiring, which the router takes as fixed. The regular wiring stays.
-set held 0
-foreach net $trunk_nets {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set x [$point getX]
-        set y [$point getY]
-        set via [$shape getTechVia]
-        if {$via ne "NULL"} {
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-        }
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $net setSpecial
-  incr held
+# With HOLD=0 the trunk keeps its regular wiring alone, for trunk_kept.tcl
+if {[info exists ::env(HOLD)] && !$::env(HOLD)} {
+  write_db $out/7_trunk.odb
+  exit
 }
-puts "trunk nets held: $held"
-set handle [open $out/held_nets.txt w]
-foreach net $trunk_nets { puts $handle [$net getName] }
-close $handle
-write_db $out/7_trunk.odb
+
+source flow/experiments/trunk_hold.tcl
