@@ -14,14 +14,16 @@ $(PIPE_OUT)/7_eco.odb: FLOW_THREADS := $(ECO_THREADS)
 $(PIPE_OUT)/5_cts.odb: $(PIPE_OUT)/4_place.odb $(call stamp,$(PIPE_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),cts,5_cts)
 
-$(PIPE_OUT)/6_groute.odb: $(PIPE_OUT)/5_cts.odb $(call stamp,$(PIPE_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl)
+$(PIPE_OUT)/6_groute.odb: $(PIPE_OUT)/5_cts.odb $(call stamp,$(PIPE_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),route_global,6_groute)
 
-$(PIPE_OUT)/7_droute.odb: $(PIPE_OUT)/6_groute.odb $(call stamp,$(PIPE_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
+$(PIPE_OUT)/7_droute.odb: $(PIPE_OUT)/6_groute.odb $(call stamp,$(PIPE_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl flow/scripts/route_clean.tcl flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),route_detail,7_droute)
 
-# Routed ECO: slew and hold margin, timed at all three corners
-$(PIPE_OUT)/7_eco.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/7_eco,flow/scripts/eco.tcl flow/scripts/clock_trunk.tcl)
+# Routed ECO: extraction in a session of its own, then slew and hold margin, timed at all three
+# corners
+$(PIPE_OUT)/7_eco.odb: $(PIPE_OUT)/7_droute.odb $(call stamp,$(PIPE_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/route_clean.tcl flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
+	$(call flow_stage,lir_pipe,$(PIPE_OUT),extract,7_eco_extract,CHECKPOINT=$(PIPE_OUT)/7_droute.odb SPEF=$(PIPE_OUT)/reports/7_droute.spef)
 	$(call flow_stage,lir_pipe,$(PIPE_OUT),eco,7_eco,CORNERS="ss tt ff")
 
 # Fill and final checks; the DEF, netlist and KLayout technology file come with the database
@@ -105,10 +107,10 @@ $(TOP_STAGES): FLOW_THREADS := $(TOP_THREADS)
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),cts,5_cts)
 
-$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl)
+$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb $(call stamp,$(TOP_OUT)/stamps/6_groute,flow/scripts/route_global.tcl flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_global,6_groute)
 
-$(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl)
+$(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/7_droute,flow/scripts/route_detail.tcl flow/scripts/route_clean.tcl flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),route_detail,7_droute)
 
 # Routed ECO in four sessions: extraction, which would strip the kept wires of their patches;
@@ -116,7 +118,8 @@ $(TOP_OUT)/7_droute.odb: $(TOP_OUT)/6_groute.odb $(call stamp,$(TOP_OUT)/stamps/
 # limit, and long wires near a setup miss, on their extracted parasitics; detailed route of the
 # changed nets only, and timing
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
-    $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl)
+    $(call stamp,$(TOP_OUT)/stamps/7_eco,flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl \
+      flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
 	$(call flow_stage,lir_top,$(TOP_OUT),extract,7_eco_extract,CHECKPOINT=$(TOP_OUT)/7_droute.odb SPEF=$(TOP_OUT)/reports/7_droute.spef)
 	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco,CORNERS="ss tt ff")
 	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco_wires,CORNERS="ss tt ff")

@@ -49,6 +49,11 @@ set macro_roles {
 set signal_layers M2-M6
 set clock_layers M2-M6
 set clock_trunk_layers M5-M6
+# Trunk pins keep lower layers within this margin in um; at 0.3 the router left two violations
+# (run pipe-trunk-3)
+set clock_trunk_window 0.4
+# Blocked across the core: 5 trunk pieces over 1 um in run pipe-trunk-3
+set clock_trunk_blockage core
 set reserved_layers {M6}
 set reserved_every 4
 set track_pitch {M6 0.064 M7 0.064}

@@ -53,3 +53,268 @@ proc route_clock_trunk {} {
   }
   puts "Clock trunk: [llength $names] nets routed on $clock_trunk_layers, $clock_trunk_holdback held back, in [expr {[clock seconds] - $start}] s, overflow $overflow"
 }
+
+# Detailed route of the trunk
+#
+# The detailed router keeps a net inside the area of its guides but not on their layers, so it
+# runs short trunk hops on M2 to M4, and a trunk net that it rips up later can end on M2 under its
+# M6 guide (runs pipe-trunk-1, top-trunk-3). Route the trunk nets first and alone, with every
+# layer below the trunk layers blocked across the core or inside the trunk guides' area
+# (clock_trunk_blockage) except in a window around each trunk pin (clock_trunk_window; both are
+# level settings), then hold them as special nets, which the router takes as fixed, while it
+# routes the other nets. Blocking the whole core took 33 GB at the top (run top-trunk-4).
+source scripts/checks/layout_rules_common.tcl
+
+# Find the trunk nets as the layout rule check does: every clock net above the last buffer level
+proc trunk_nets {} {
+  global design
+  set block [ord::get_db_block]
+  lassign [clock_tree $block [clock_ports $block constraints/$design.sdc]] nets leaf_nets seen
+  return $nets
+}
+
+# Merged x spans of the boxes that cover a band from y0 to y1
+proc band_spans {boxes y0 y1} {
+  set spans {}
+  foreach box $boxes {
+    lassign $box x0 box_y0 x1 box_y1
+    if {$box_y0 <= $y0 && $box_y1 >= $y1} { lappend spans [list $x0 $x1] }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+proc route_trunk_blocked {} {
+  global clock_trunk_layers clock_trunk_window clock_trunk_blockage clock_trunk_guide_margin signal_layers out
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set nets [trunk_nets]
+  set names {}
+  foreach net $nets { dict set names [$net getName] 1 }
+
+  # Set the other nets' guides aside
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+
+  # Open a window around each trunk pin, ports included
+  set margin [um_to_dbu $clock_trunk_window]
+  set windows {}
+  foreach net $nets {
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach box $boxes {
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+
+  # Block the core or the trunk guides' area (clock_trunk_blockage, a level setting) outside the
+  # windows, band by band
+  if {$clock_trunk_blockage eq "core"} {
+    set core [$block getCoreArea]
+    set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  } elseif {$clock_trunk_blockage eq "guides"} {
+    # The router leaves a guide's area by up to a gcell, so the area grows by a margin
+    # (clock_trunk_guide_margin, a level setting); run top-final-7 traced a 6.3 um M4 hop 0.19 um
+    # outside its net's guides
+    set core [$block getCoreArea]
+    set grow [um_to_dbu $clock_trunk_guide_margin]
+    set areas [lsort -unique [concat {*}[lmap net $nets {
+      lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
+          [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
+      }
+    }]]]
+  } else {
+    error "clock_trunk_blockage is '$clock_trunk_blockage', not core or guides"
+  }
+  set edges {}
+  foreach box [concat $areas $windows] { lappend edges [lindex $box 1] [lindex $box 3] }
+  set edges [lsort -integer -unique $edges]
+  set blocks {}
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set y0 [lindex $edges $index]
+    set y1 [lindex $edges [expr {$index + 1}]]
+    set open [band_spans $windows $y0 $y1]
+    foreach area [band_spans $areas $y0 $y1] {
+      lassign $area area_x0 area_x1
+      set x $area_x0
+      foreach span $open {
+        lassign $span x0 x1
+        if {$x1 <= $x || $x0 >= $area_x1} continue
+        if {$x0 > $x} { lappend blocks [list $x $y0 $x0 $y1] }
+        set x [expr {max($x, $x1)}]
+      }
+      if {$x < $area_x1} { lappend blocks [list $x $y0 $area_x1 $y1] }
+    }
+  }
+  set low [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+  set obstructions {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] >= $low} continue
+    foreach box $blocks { lappend obstructions [odb::dbObstruction_create $block $layer {*}$box] }
+  }
+  puts "Clock trunk: [llength $nets] nets, [llength $windows] pin windows of $clock_trunk_window um,\
+    [llength $obstructions] blockages below [lindex [split $clock_trunk_layers -] 0] ($clock_trunk_blockage)"
+
+  # Keep M2 free over the other nets' cell pins inside the windows: the other nets are not routed
+  # yet, and a held trunk wire over a pin leaves its net no access (run top-final-7: an M2 short
+  # at the top where a trunk hop crossed the A pin of the cell beside its buffer)
+  set bucket [um_to_dbu 2.0]
+  set buckets {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    for {set ix [expr {$x0 / $bucket}]} {$ix <= $x1 / $bucket} {incr ix} {
+      for {set iy [expr {$y0 / $bucket}]} {$iy <= $y1 / $bucket} {incr iy} { dict lappend buckets $ix,$iy $window }
+    }
+  }
+  set pin_layer [$tech findRoutingLayer 2]
+  set reserved 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $names [$net getName]]} continue
+      set box [$iterm getBBox]
+      set near {}
+      for {set ix [expr {[$box xMin] / $bucket}]} {$ix <= [$box xMax] / $bucket} {incr ix} {
+        for {set iy [expr {[$box yMin] / $bucket}]} {$iy <= [$box yMax] / $bucket} {incr iy} {
+          if {[dict exists $buckets $ix,$iy]} { lappend near {*}[dict get $buckets $ix,$iy] }
+        }
+      }
+      foreach window $near {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend obstructions [odb::dbObstruction_create $block $pin_layer \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          incr reserved
+          break
+        }
+      }
+    }
+  }
+  puts "Clock trunk: M2 kept free over $reserved pins of other nets inside the windows"
+
+  # Route the trunk alone, then drop the blockages and give the other nets their guides back
+  set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+  set start [clock seconds]
+  detailed_route -verbose 1 -output_drc $out/reports/7_trunk_drc.rpt -drc_report_iter_step 10
+  set violations [drt::detailed_route_num_drvs]
+  puts "Clock trunk detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach guide $kept_guides { odb::dbGuide_create {*}$guide }
+  return $violations
+}
+
+# The patches of a regular wire, as {layer x0 y0 x1 y1} in DBU. The path iterator leaves out the
+# router's RECT patches, and a held copy without them let the router put other nets against them
+# (run pipe-trunk-4: corner spacing on M2 and M3; run top-trunk-4: an M2 short). A RECT record holds
+# four offsets from the last point, which the decoder gives with the layer but not the offsets.
+proc wire_patches {wire} {
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {![llength $offsets] || ![llength $point]} { error "a patch without offsets or point on [[$wire getNet] getName]" }
+      lassign [lindex $offsets 0] dx0 dy0 dx1 dy1
+      set offsets [lrange $offsets 1 end]
+      lassign $point x y
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  if {[llength $offsets]} { error "[llength $offsets] patch records not decoded on [[$wire getNet] getName]" }
+  return $patches
+}
+
+# Hold the trunk for a route of the other nets: copy each trunk net's wiring, patches included,
+# into special wiring, which the router takes as fixed, and mark the net special. The router stops on guides of
+# a special net (DRT-0218) and on its pins, which get no access point (DRT-0300), and it clears
+# the regular wiring of every net it writes back, so until release_trunk, in the same session,
+# the guides are set aside, the pins disconnected and the regular wiring detached. Nets without
+# wiring are left to the router.
+proc hold_trunk {} {
+  global held_trunk
+  set held_trunk {}
+  set bare {}
+  set patch_count 0
+  foreach net [trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend bare [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch NONE
+      incr patch_count
+    }
+    set guides [lmap guide [$net getGuides] {
+      list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }]
+    set iterms [$net getITerms]
+    $net clearGuides
+    foreach iterm $iterms { $iterm disconnect }
+    $wire detach
+    $net setSpecial
+    lappend held_trunk [list $net $iterms $guides $wire]
+  }
+  puts "Clock trunk: [llength $held_trunk] nets held with $patch_count patches[expr {[llength $bare] ? ", [llength $bare] without wiring left to the router, such as [lrange $bare 0 2]" : ""}]"
+}
+
+# Release the held trunk: its special wiring goes, its regular wiring, pins and guides come back
+proc release_trunk {} {
+  global held_trunk
+  foreach item $held_trunk {
+    lassign $item net iterms guides wire
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    foreach iterm $iterms { $iterm connect $net }
+    foreach guide $guides { odb::dbGuide_create {*}$guide }
+    if {[$net getWire] ne "NULL"} { error "the router wired the held trunk net [$net getName]" }
+    $wire attach $net
+  }
+  puts "Clock trunk: [llength $held_trunk] nets released"
+  set held_trunk {}
+}

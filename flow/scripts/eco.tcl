@@ -45,17 +45,13 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
 
-# Time the routed layout. Extraction rewrites every wire without the router's patches, so a
-# level that keeps its unchanged wires reads the parasitics that a session of their own wrote.
+# Time the routed layout from the parasitics that a session of their own wrote. Extraction
+# rewrites every wire without the router's patches, and both levels keep wires: the top its
+# unchanged nets, the partition its held clock trunk (run pipe-trunk-4: 553 M2 minimum-area
+# misses on the trunk when this session extracted).
 define_process_corner -ext_model_index 0 X
-if {$eco_reroute eq "changed"} {
-  set spef $out/reports/$from.spef
-  if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
-} else {
-  set spef $out/reports/${stage}_before.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-}
+set spef $out/reports/$from.spef
+if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
 foreach corner $corners { read_spef -corner $corner $spef }
 report_eco_timing ${stage}_before
 step_done parasitics
@@ -188,24 +184,28 @@ if {$eco_reroute eq "changed"} {
   exit
 }
 
-# Reroute every net in detail. The detailed router does not take a routed database incrementally
-# here: with the old wires kept it piled up hundreds of thousands of markers in its first pass.
+# Reroute every net in detail but the clock trunk, which the ECO does not change and which is held.
+# The detailed router does not take a routed database incrementally here: with the old wires
+# kept it piled up hundreds of thousands of markers in its first pass.
+set trunk_names [lmap net [trunk_nets] {$net getName}]
+foreach net $changed_nets {
+  if {[$net getName] in $trunk_names} { error "the ECO changed the clock trunk net [$net getName]" }
+}
+hold_trunk
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-route_clock_trunk
 detailed_route -verbose 1 -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 10
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations"
+release_trunk
 if {$violations > 0} {
   write_db $out/${stage}_failed.odb
   error "the ECO route leaves $violations violations, listed in $out/reports/${stage}_drc.rpt"
 }
 
-# Save before extraction, which drops the router's patches, then time the patched layout
-check_antennas -report_file $out/reports/${stage}_antennas.rpt
-write_db $out/$stage.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/$stage.spef
-foreach corner $corners { read_spef -corner $corner $out/reports/$stage.spef }
-report_eco_timing $stage
+# Route again with the trunk released, and time the result, in a session of its own
+write_db $out/${stage}_held.odb
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+exec env CLEAN_FROM=${stage}_held CLEAN_TO=$stage CLEAN_TIME=1 openroad -no_init -exit -threads $threads \
+  flow/scripts/route_clean.tcl >@ stdout 2>@ stderr

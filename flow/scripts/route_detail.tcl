@@ -1,22 +1,51 @@
 # Detailed route
 
-source flow/scripts/load.tcl
-open_checkpoint $out/6_groute.odb
-if {![grt::have_routes]} { error "$out/6_groute.odb holds no global route" }
+# Route the clock trunk, then every other net, each in a session of its own, because the router
+# keeps the design it read first for the rest of its session
+if {![info exists ::env(ROUTE_PHASE)]} {
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  foreach phase {trunk signal} {
+    puts "Detailed route: $phase session"
+    exec env ROUTE_PHASE=$phase openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  }
+  puts "Detailed route: clean-up session"
+  exec env CLEAN_FROM=7_droute_held CLEAN_TO=7_droute openroad -no_init -exit -threads $threads \
+    flow/scripts/route_clean.tcl >@ stdout 2>@ stderr
+  exit
+}
 
-# Route on the global route's layers
+source flow/scripts/load.tcl
+source flow/scripts/geometry.tcl
+source flow/scripts/clock_trunk.tcl
+
+# Trunk alone
+if {$::env(ROUTE_PHASE) eq "trunk"} {
+  open_checkpoint $out/6_groute.odb
+  if {![grt::have_routes]} { error "$out/6_groute.odb holds no global route" }
+  set violations [route_trunk_blocked]
+  if {$violations > 0} {
+    write_db $out/7_trunk_failed.odb
+    error "the clock trunk route leaves $violations violations, listed in $out/reports/7_trunk_drc.rpt"
+  }
+  write_db $out/7_trunk.odb
+  exit
+}
+
+# Every other net, on the global route's layers, with the trunk held
+open_checkpoint $out/7_trunk.odb
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+hold_trunk
 detailed_route -verbose 1 \
   -output_drc $out/reports/7_droute_drc.rpt -drc_report_iter_step 10
 
 # Stop on any violation
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route: $violations violations"
+release_trunk
 if {$violations > 0} {
   write_db $out/7_droute_failed.odb
   error "detailed route leaves $violations violations, listed in $out/reports/7_droute_drc.rpt"
 }
 
-# Check antennas and save
-check_antennas -report_file $out/reports/7_droute_antennas.rpt
-write_db $out/7_droute.odb
+# Save for the clean-up session
+write_db $out/7_droute_held.odb
