@@ -40,15 +40,6 @@ set pin_rules {
 set signal_layers M2-M7
 set clock_layers M2-M7
 set clock_trunk_layers M6-M7
-# Trunk pins keep lower layers within this margin in um; a trunk pin under the M6 strap pair
-# needs the wider window (run top-trunk-4)
-set clock_trunk_window 0.5
-# Blocked inside the trunk guides' area only: across the core the router took 33 GB (run
-# top-trunk-4)
-set clock_trunk_blockage guides
-# Grown by two gcells of 0.57 um, since the router leaves a guide's area by up to one (run
-# top-final-7)
-set clock_trunk_guide_margin 1.14
 set reserved_layers {M6 M7}
 set reserved_every 4
 set track_pitch {M6 0.064 M7 0.064}

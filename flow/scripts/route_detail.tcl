@@ -1,17 +1,22 @@
 # Detailed route
 
-# Route the clock trunk, then every other net, each in a session of its own, because the router
-# keeps the design it read first for the rest of its session
+# Where the level sets a trunk window, route the clock trunk, then every other net with the
+# trunk held, then the whole layout with the trunk released, each in a session of its own,
+# because the router keeps the design it read first for the rest of its session
 if {![info exists ::env(ROUTE_PHASE)]} {
-  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-  foreach phase {trunk signal} {
-    puts "Detailed route: $phase session"
-    exec env ROUTE_PHASE=$phase openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  source flow/$::env(DESIGN).tcl
+  if {[info exists clock_trunk_window]} {
+    set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+    foreach phase {trunk signal} {
+      puts "Detailed route: $phase session"
+      exec env ROUTE_PHASE=$phase openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+    }
+    puts "Detailed route: clean-up session"
+    exec env CLEAN_FROM=7_droute_held CLEAN_TO=7_droute openroad -no_init -exit -threads $threads \
+      flow/scripts/route_clean.tcl >@ stdout 2>@ stderr
+    exit
   }
-  puts "Detailed route: clean-up session"
-  exec env CLEAN_FROM=7_droute_held CLEAN_TO=7_droute openroad -no_init -exit -threads $threads \
-    flow/scripts/route_clean.tcl >@ stdout 2>@ stderr
-  exit
+  set ::env(ROUTE_PHASE) all
 }
 
 source flow/scripts/load.tcl
@@ -28,6 +33,24 @@ if {$::env(ROUTE_PHASE) eq "trunk"} {
     error "the clock trunk route leaves $violations violations, listed in $out/reports/7_trunk_drc.rpt"
   }
   write_db $out/7_trunk.odb
+  exit
+}
+
+# Every net at once, on the global route's layers
+if {$::env(ROUTE_PHASE) eq "all"} {
+  open_checkpoint $out/6_groute.odb
+  if {![grt::have_routes]} { error "$out/6_groute.odb holds no global route" }
+  set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+  detailed_route -verbose 1 \
+    -output_drc $out/reports/7_droute_drc.rpt -drc_report_iter_step 10
+  set violations [drt::detailed_route_num_drvs]
+  puts "Detailed route: $violations violations"
+  if {$violations > 0} {
+    write_db $out/7_droute_failed.odb
+    error "detailed route leaves $violations violations, listed in $out/reports/7_droute_drc.rpt"
+  }
+  check_antennas -report_file $out/reports/7_droute_antennas.rpt
+  write_db $out/7_droute.odb
   exit
 }
 
