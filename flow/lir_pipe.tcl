@@ -54,6 +54,9 @@ set clock_trunk_layers M5-M6
 set clock_trunk_window 0.4
 # Blocked across the core: 5 trunk pieces over 1 um in run pipe-trunk-3
 set clock_trunk_blockage core
+# Windows of two pins of one net are cut this far apart in um for the repair route (run
+# pipe-trunk-6)
+set clock_trunk_separation 0.1
 set reserved_layers {M6}
 set reserved_every 4
 set track_pitch {M6 0.064 M7 0.064}

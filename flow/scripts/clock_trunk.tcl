@@ -92,57 +92,70 @@ proc band_spans {boxes y0 y1} {
   return $merged
 }
 
-proc route_trunk_blocked {} {
-  global clock_trunk_layers clock_trunk_window clock_trunk_blockage clock_trunk_guide_margin signal_layers out
+# Block every layer below the trunk layers inside the given areas, except in a window around each
+# pin of the given nets (clock_trunk_window, a level setting), and keep M2 free over the other
+# nets' cell pins inside the windows. Windows of two pins of one net that come within the
+# separation of each other are cut back to either side of the middle between the pins, so that
+# the router cannot run from one pin to the next below the trunk layers. Returns the blockages.
+proc block_below_trunk {nets areas separation} {
+  global clock_trunk_layers clock_trunk_window
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set nets [trunk_nets]
   set names {}
   foreach net $nets { dict set names [$net getName] 1 }
 
-  # Set the other nets' guides aside
-  set kept_guides {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
-    foreach guide [$net getGuides] {
-      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-      odb::dbGuide_destroy $guide
-    }
-  }
-
-  # Open a window around each trunk pin, ports included
+  # Open a window around each pin, ports included
   set margin [um_to_dbu $clock_trunk_window]
   set windows {}
+  set pins {}
+  set owners {}
   foreach net $nets {
     set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
     foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
     foreach box $boxes {
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend owners [$net getName]
       lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
 
-  # Block the core or the trunk guides' area (clock_trunk_blockage, a level setting) outside the
-  # windows, band by band
-  if {$clock_trunk_blockage eq "core"} {
-    set core [$block getCoreArea]
-    set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
-  } elseif {$clock_trunk_blockage eq "guides"} {
-    # The router leaves a guide's area by up to a gcell, so the area grows by a margin
-    # (clock_trunk_guide_margin, a level setting); run top-final-7 traced a 6.3 um M4 hop 0.19 um
-    # outside its net's guides
-    set core [$block getCoreArea]
-    set grow [um_to_dbu $clock_trunk_guide_margin]
-    set areas [lsort -unique [concat {*}[lmap net $nets {
-      lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
-          [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
+  # Cut apart the windows of one net's pins, along the axis where the pins lie further apart
+  set gap [um_to_dbu $separation]
+  set cuts 0
+  if {$gap > 0} {
+    set reach [expr {2 * $margin + $gap}]
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      lassign [lindex $pins $i] ix0 iy0 ix1 iy1
+      for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
+        if {[lindex $owners $i] ne [lindex $owners $j]} continue
+        lassign [lindex $pins $j] jx0 jy0 jx1 jy1
+        set gx [expr {max($jx0 - $ix1, $ix0 - $jx1)}]
+        set gy [expr {max($jy0 - $iy1, $iy0 - $jy1)}]
+        if {$gx >= $reach || $gy >= $reach || max($gx, $gy) <= $gap} continue
+        if {$gx >= $gy} {
+          if {$jx0 - $ix1 >= $ix0 - $jx1} { set lo $i; set hi $j; set middle [expr {($ix1 + $jx0) / 2}] } \
+          else { set lo $j; set hi $i; set middle [expr {($jx1 + $ix0) / 2}] }
+          set lo_edge 2
+          set hi_edge 0
+        } else {
+          if {$jy0 - $iy1 >= $iy0 - $jy1} { set lo $i; set hi $j; set middle [expr {($iy1 + $jy0) / 2}] } \
+          else { set lo $j; set hi $i; set middle [expr {($jy1 + $iy0) / 2}] }
+          set lo_edge 3
+          set hi_edge 1
+        }
+        set box [lindex $windows $lo]
+        lset box $lo_edge [expr {min([lindex $box $lo_edge], $middle - $gap / 2)}]
+        lset windows $lo $box
+        set box [lindex $windows $hi]
+        lset box $hi_edge [expr {max([lindex $box $hi_edge], $middle + $gap - $gap / 2)}]
+        lset windows $hi $box
+        incr cuts
       }
-    }]]]
-  } else {
-    error "clock_trunk_blockage is '$clock_trunk_blockage', not core or guides"
+    }
   }
+
+  # Block the areas outside the windows, band by band
   set edges {}
   foreach box [concat $areas $windows] { lappend edges [lindex $box 1] [lindex $box 3] }
   set edges [lsort -integer -unique $edges]
@@ -169,8 +182,9 @@ proc route_trunk_blocked {} {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] >= $low} continue
     foreach box $blocks { lappend obstructions [odb::dbObstruction_create $block $layer {*}$box] }
   }
-  puts "Clock trunk: [llength $nets] nets, [llength $windows] pin windows of $clock_trunk_window um,\
-    [llength $obstructions] blockages below [lindex [split $clock_trunk_layers -] 0] ($clock_trunk_blockage)"
+  puts "Clock trunk: [llength $nets] nets, [llength $windows] pin windows of $clock_trunk_window um\
+    ([expr {$cuts ? "$cuts pairs cut apart" : "none cut"}]), [llength $obstructions] blockages below\
+    [lindex [split $clock_trunk_layers -] 0]"
 
   # Keep M2 free over the other nets' cell pins inside the windows: the other nets are not routed
   # yet, and a held trunk wire over a pin leaves its net no access (run top-final-7: an M2 short
@@ -209,6 +223,51 @@ proc route_trunk_blocked {} {
     }
   }
   puts "Clock trunk: M2 kept free over $reserved pins of other nets inside the windows"
+  return $obstructions
+}
+
+# Set aside the guides of every net but the given ones, and return them
+proc set_guides_aside {names} {
+  set kept_guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  return $kept_guides
+}
+
+proc route_trunk_blocked {} {
+  global clock_trunk_blockage clock_trunk_guide_margin signal_layers clock_trunk_layers out
+  set block [ord::get_db_block]
+  set nets [trunk_nets]
+  set names {}
+  foreach net $nets { dict set names [$net getName] 1 }
+  set kept_guides [set_guides_aside $names]
+
+  # Block the core or the trunk guides' area (clock_trunk_blockage, a level setting)
+  if {$clock_trunk_blockage eq "core"} {
+    set core [$block getCoreArea]
+    set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  } elseif {$clock_trunk_blockage eq "guides"} {
+    # The router leaves a guide's area by up to a gcell, so the area grows by a margin
+    # (clock_trunk_guide_margin, a level setting); run top-final-7 traced a 6.3 um M4 hop 0.19 um
+    # outside its net's guides
+    set core [$block getCoreArea]
+    set grow [um_to_dbu $clock_trunk_guide_margin]
+    set areas [lsort -unique [concat {*}[lmap net $nets {
+      lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
+          [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
+      }
+    }]]]
+  } else {
+    error "clock_trunk_blockage is '$clock_trunk_blockage', not core or guides"
+  }
+  set obstructions [block_below_trunk $nets $areas 0]
 
   # Route the trunk alone, then drop the blockages and give the other nets their guides back
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
@@ -218,6 +277,63 @@ proc route_trunk_blocked {} {
   puts "Clock trunk detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
   foreach guide $kept_guides { odb::dbGuide_create {*}$guide }
+  return $violations
+}
+
+# Trunk nets with a piece over 1 um below the trunk layers, the layout rule check's limit
+proc trunk_nets_off_layers {} {
+  global clock_trunk_layers
+  set tech [[ord::get_db] getTech]
+  set limit [um_to_dbu 1.0]
+  lassign [off_layer_pieces $tech [trunk_nets] $clock_trunk_layers] routed pieces
+  set names {}
+  foreach piece $pieces {
+    lassign $piece length name layer
+    if {$length <= $limit} continue
+    dict set names $name 1
+    puts [format "Clock trunk: piece of %.3f um on %s of %s" [dbu_to_um $length] $layer $name]
+  }
+  return [dict keys $names]
+}
+
+# Route again the trunk nets that the blocked route left with a piece over 1 um below the trunk
+# layers, with the rest of the trunk held and windows around the rerouted nets' pins alone. In
+# the first route the windows of other trunk pins bridged the gap between two pins of one net,
+# such as a clock gate's output and the root buffer 1.8 um beside it, and the windows of two pins
+# of one net ran into each other (run pipe-trunk-6).
+proc repair_trunk_pieces {} {
+  global clock_trunk_separation signal_layers clock_trunk_layers out
+  set block [ord::get_db_block]
+  set repair [trunk_nets_off_layers]
+  if {![llength $repair]} {
+    puts "Clock trunk: no piece over 1 um below [lindex [split $clock_trunk_layers -] 0], nothing to route again"
+    return 0
+  }
+
+  # Take their wires off and hold the rest of the trunk
+  set names {}
+  foreach name $repair {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    dict set names $name 1
+  }
+  hold_trunk
+  set kept_guides [set_guides_aside $names]
+  set core [$block getCoreArea]
+  set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  set obstructions [block_below_trunk [lmap name $repair {$block findNet $name}] $areas $clock_trunk_separation]
+
+  # Route them, then drop the blockages and the hold
+  set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+  set start [clock seconds]
+  detailed_route -verbose 1 -output_drc $out/reports/7_trunk_repair_drc.rpt -drc_report_iter_step 10
+  set violations [drt::detailed_route_num_drvs]
+  puts "Clock trunk repair route: [llength $repair] nets, $violations violations in [expr {[clock seconds] - $start}] s"
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach guide $kept_guides { odb::dbGuide_create {*}$guide }
+  release_trunk
+  set left [trunk_nets_off_layers]
+  puts "Clock trunk: [llength $left] nets with a piece over 1 um after the repair route"
   return $violations
 }
 

@@ -1,13 +1,14 @@
 # Detailed route
 
-# Where the level sets a trunk window, route the clock trunk, then every other net with the
-# trunk held, then the whole layout with the trunk released, each in a session of its own,
-# because the router keeps the design it read first for the rest of its session
+# Where the level sets a trunk window, route the clock trunk, then again its nets that left their
+# layers, then every other net with the trunk held, then the whole layout with the trunk
+# released, each in a session of its own, because the router keeps the design it read first for
+# the rest of its session
 if {![info exists ::env(ROUTE_PHASE)]} {
   source flow/$::env(DESIGN).tcl
   if {[info exists clock_trunk_window]} {
     set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-    foreach phase {trunk signal} {
+    foreach phase {trunk repair signal} {
       puts "Detailed route: $phase session"
       exec env ROUTE_PHASE=$phase openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
     }
@@ -36,6 +37,18 @@ if {$::env(ROUTE_PHASE) eq "trunk"} {
   exit
 }
 
+# Trunk nets that left their layers, again
+if {$::env(ROUTE_PHASE) eq "repair"} {
+  open_checkpoint $out/7_trunk.odb
+  set violations [repair_trunk_pieces]
+  if {$violations > 0} {
+    write_db $out/7_trunk_failed.odb
+    error "the clock trunk repair route leaves $violations violations, listed in $out/reports/7_trunk_repair_drc.rpt"
+  }
+  write_db $out/7_trunk_repaired.odb
+  exit
+}
+
 # Every net at once, on the global route's layers
 if {$::env(ROUTE_PHASE) eq "all"} {
   open_checkpoint $out/6_groute.odb
@@ -55,7 +68,7 @@ if {$::env(ROUTE_PHASE) eq "all"} {
 }
 
 # Every other net, on the global route's layers, with the trunk held
-open_checkpoint $out/7_trunk.odb
+open_checkpoint $out/7_trunk_repaired.odb
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 hold_trunk
 detailed_route -verbose 1 \
