@@ -204,8 +204,36 @@ if {$violations > 0} {
   error "the ECO route leaves $violations violations, listed in $out/reports/${stage}_drc.rpt"
 }
 
-# Route again with the trunk released, and time the result, in a session of its own
+# Route again with the trunk released, and time the result, in a session of its own. That route
+# can stop on a pin without an access point (DRT-1231) on a net whose wires it kept (run
+# pipe-final-16: u_parent_meter.peak_cap_reg[18]/D); the named nets then lose their wires here
+# and a new session routes them, at most three times.
 write_db $out/${stage}_held.odb
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-exec env CLEAN_FROM=${stage}_held CLEAN_TO=$stage CLEAN_TIME=1 openroad -no_init -exit -threads $threads \
-  flow/scripts/route_clean.tcl >@ stdout 2>@ stderr
+for {set session 1} {1} {incr session} {
+  set log $out/logs/${stage}_clean_$session.log
+  set failed [catch {exec env CLEAN_FROM=${stage}_held CLEAN_TO=$stage CLEAN_TIME=1 openroad -no_init -exit \
+    -threads $threads flow/scripts/route_clean.tcl > $log 2>@1}]
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  puts -nonewline $text
+  if {!$failed} break
+  set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} $text]
+  if {![llength $access_lines] || $session == 3} { error "clean-up route session $session failed, log $log" }
+  set blocked {}
+  foreach line $access_lines {
+    foreach word [regexp -all -inline {[^\s(),:]+} $line] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [set iterm [$block findITerm $word]] ne "NULL"} { set net [$iterm getNet] }
+      if {$net ne "NULL" && $net ni $blocked} { lappend blocked $net }
+    }
+  }
+  if {![llength $blocked]} { error "clean-up route: no net named in [lindex $access_lines 0]" }
+  foreach net $blocked {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  write_db $out/${stage}_held.odb
+  puts "Clean-up route: DRT-1231 on [llength $blocked] nets ([lmap net [lrange $blocked 0 4] {$net getName}]),\
+    their wires destroyed for session [expr {$session + 1}]"
+}
