@@ -45,17 +45,13 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
 
-# Time the routed layout. Extraction rewrites every wire without the router's patches, so a
-# level that keeps its unchanged wires reads the parasitics that a session of their own wrote.
+# Time the routed layout from the parasitics that a session of their own wrote. Extraction
+# rewrites every wire without the router's patches, and both levels keep wires: the top its
+# unchanged nets, the partition its held clock trunk (run pipe-trunk-4: 553 M2 minimum-area
+# misses on the trunk when this session extracted).
 define_process_corner -ext_model_index 0 X
-if {$eco_reroute eq "changed"} {
-  set spef $out/reports/$from.spef
-  if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
-} else {
-  set spef $out/reports/${stage}_before.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-}
+set spef $out/reports/$from.spef
+if {![file exists $spef]} { error "$spef is missing: extract $out/$from.odb first" }
 foreach corner $corners { read_spef -corner $corner $spef }
 report_eco_timing ${stage}_before
 step_done parasitics
@@ -188,24 +184,56 @@ if {$eco_reroute eq "changed"} {
   exit
 }
 
-# Reroute every net in detail. The detailed router does not take a routed database incrementally
-# here: with the old wires kept it piled up hundreds of thousands of markers in its first pass.
+# Reroute every net in detail but the clock trunk, which the ECO does not change and which is held.
+# The detailed router does not take a routed database incrementally here: with the old wires
+# kept it piled up hundreds of thousands of markers in its first pass.
+set trunk_names [lmap net [trunk_nets] {$net getName}]
+foreach net $changed_nets {
+  if {[$net getName] in $trunk_names} { error "the ECO changed the clock trunk net [$net getName]" }
+}
+hold_trunk
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-route_clock_trunk
 detailed_route -verbose 1 -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 10
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations"
+release_trunk
 if {$violations > 0} {
   write_db $out/${stage}_failed.odb
   error "the ECO route leaves $violations violations, listed in $out/reports/${stage}_drc.rpt"
 }
 
-# Save before extraction, which drops the router's patches, then time the patched layout
-check_antennas -report_file $out/reports/${stage}_antennas.rpt
-write_db $out/$stage.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/reports/$stage.spef
-foreach corner $corners { read_spef -corner $corner $out/reports/$stage.spef }
-report_eco_timing $stage
+# Route again with the trunk released, and time the result, in a session of its own. That route
+# can stop on a pin without an access point (DRT-1231) on a net whose wires it kept (run
+# pipe-final-16: u_parent_meter.peak_cap_reg[18]/D); the named nets then lose their wires here
+# and a new session routes them, at most three times.
+write_db $out/${stage}_held.odb
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+for {set session 1} {1} {incr session} {
+  set log $out/logs/${stage}_clean_$session.log
+  set failed [catch {exec env CLEAN_FROM=${stage}_held CLEAN_TO=$stage CLEAN_TIME=1 openroad -no_init -exit \
+    -threads $threads flow/scripts/route_clean.tcl > $log 2>@1}]
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  puts -nonewline $text
+  if {!$failed} break
+  set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} $text]
+  if {![llength $access_lines] || $session == 3} { error "clean-up route session $session failed, log $log" }
+  set blocked {}
+  foreach line $access_lines {
+    foreach word [regexp -all -inline {[^\s(),:]+} $line] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [set iterm [$block findITerm $word]] ne "NULL"} { set net [$iterm getNet] }
+      if {$net ne "NULL" && $net ni $blocked} { lappend blocked $net }
+    }
+  }
+  if {![llength $blocked]} { error "clean-up route: no net named in [lindex $access_lines 0]" }
+  foreach net $blocked {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  write_db $out/${stage}_held.odb
+  puts "Clean-up route: DRT-1231 on [llength $blocked] nets ([lmap net [lrange $blocked 0 4] {$net getName}]),\
+    their wires destroyed for session [expr {$session + 1}]"
+}
