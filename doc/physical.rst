@@ -195,14 +195,20 @@ stage      what it does
            repair, repeated once if the route after it misses setup, a stop
            unless setup is within 10 ps, then the clock trunk nets routed
            again on the trunk layers alone with 0.4 of them held back
-7_droute   detailed route, which must end with no violation
+7_droute   detailed route, which must end with no violation. In the
+           partition, the clock trunk is routed first and alone, with the
+           layers below M5 blocked outside windows around its pins, then its
+           nets that left M5 and M6 again, then every other net with the trunk
+           held, and last the whole layout with the trunk released. The top
+           routes every net at once
 7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
            to 10% under each limit, at the top setup repair to 5 ps, hold
            repair (15 ps in the partition, 10 ps at the top) with setup
            guarded, and in the partition a buffer for each SRAM input within
            20 ps of a hold miss; at the top, a stronger driver and double
            width for kept wires still over their slew limit once extracted;
-           then a new detailed route
+           then a new detailed route, in the partition with the trunk held
+           and a clean-up route after it
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -217,8 +223,8 @@ partition out of reach of its own legalization. It then leaves slews annotated
 at the limit on the pins it has not reached, so the stage removes the
 annotations, legalizes with a wide search and repairs again.
 
-The partition's ECO routes every net again in detail, with the trunk nets
-routed again first. Kept wires made the detailed router pile up several hundred
+The partition's ECO routes every net but the clock trunk again in detail, with
+the trunk held, and then the whole layout with the trunk released. Kept wires made the detailed router pile up several hundred
 thousand markers in its first pass when extraction ran in the same session,
 while a full route from the ECO's global guides takes about 100 minutes on 8
 threads (run pipe-final-2). The top's ECO runs in four OpenROAD sessions:
@@ -262,17 +268,30 @@ other nets' usage, so any overflow of that route is reported and left to the
 detailed router; run top-final-2 of the top reported an overflow of 3.
 
 The detailed router keeps a net inside its guides' area but not on their
-layers (run top-trunk-3), so a method outside the flow was tried: route the
-trunk in detail first and alone, with the layers below the trunk layers
-blocked outside a window around each trunk pin, then hold it as special
-wiring, which the router takes as fixed, while every other net routes. It
-cut the trunk pieces over 1 um to 5 in the partition (runs pipe-trunk-3 and
-pipe-final-5) and, with the top's blockage limited to the trunk guides' area
-grown by two gcells, to 9 in the top's trunk session (run top-trunk-5). It is
-not in the flow, because the router does not judge the corner-to-corner
-spacing rule against held special wiring: the partition failed sign-off on 18
-such misses between trunk and other nets (run pipe-final-5), and at the top a
-held trunk hop over another net's pin left a short (run top-final-7).
+layers (run top-trunk-3), and it takes a layer range only for all nets at once.
+So the partition routes its trunk in detail first and alone, with every layer
+below M5 blocked across the core except in a window of 0.4 um around each trunk
+pin, and M2 kept free over the other nets' pins inside those windows. Where two
+pins of one trunk net lie within about 2 um, the windows of those pins, or of
+other trunk pins between them, still let the router join them below M5: four
+such pieces over 1 um were left (run pipe-trunk-6). Those nets lose their wires
+and are routed again with the rest of the trunk held and windows around their
+own pins only, the windows of two pins of one net cut 0.1 um apart. The trunk
+is then held as special wiring, which the router takes as fixed, while every
+other net routes. The router does not judge every rule against held wiring: a
+route that ended there failed sign-off on 18 corner-to-corner spacing misses
+between trunk and other nets (run pipe-final-5). So a last route judges the
+whole layout with the trunk released as regular wiring. The trunk nets lose
+their non-default rule (double spacing) for that route, since the other nets
+were routed against them at default spacing, and with the rule the router
+found 608 spacing violations that it did not clear (run pipe-trunk-5). The
+partition's ECO holds the trunk in the same way and ends with the same
+clean-up route.
+
+The top keeps one detailed route of every net. With its trunk routed alone and
+held, a trunk hop over another net's pin left a short (run top-final-7), and
+the whole-core blockage took 29 GB (run pipe-trunk-5). Its trunk pieces stay
+open (``signoff/pending``).
 
 The partition's views are written from its final database and SPEF: the
 abstract, and one timing model per corner, each in an OpenROAD session with
