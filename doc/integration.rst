@@ -368,10 +368,10 @@ preparing the hand-off found.
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             21 pieces over 1 um below M5 in the           release-9
-                               partition, longest 2.8 um, 42 below M6 at
-                               the top, longest 3.4 um, and 227 in the
-                               merged layout
+clock trunk layers             42 pieces over 1 um below M6 at the top,      release-9,
+                               longest 3.4 um, and 227 in the merged         pipe-final-16
+                               layout; the partition has none since its
+                               trunk is routed alone, repaired and held
 repeatability                  until commit 1fddcbd the partition's ECO      eco-det-1,
                                differed between builds on the same routed    release-9,
                                database (setup +10.8 to +16.5 ps). It now    top-final-18
