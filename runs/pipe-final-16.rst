@@ -70,5 +70,11 @@ routing and drc at sign-off                  pass               pass
 ============================================ ================== ==================
 
 The trade is the trunk's double spacing: the clean-up route needs the trunk at
-default spacing, and neither the specification nor the plan asks for it. The
-sign-off of the whole run is in run release-10.
+default spacing, and neither the specification nor the plan asks for it.
+
+Not read. The top's build on this partition (run top-final-19, the same top
+flow as release-9) had finished its detailed route with 0 violations and
+reached its ECO route when this record was written. The whole build's sign-off
+in ``make signoff``, at both levels, and the project's own checks on it (flat
+timing, skew, scan shift, the top's and the merged layout rule checks) were not
+read, so this partition is not yet signed off inside a complete build.

@@ -34,6 +34,17 @@ the same final database as release-9's (run top-final-18). Release 1.3
 registers on upper-level nets and of uncovered subtrees, and its 100 ps
 spread guard (runs release-6 and release-7).
 
+**The flow on `main` has moved on from release 1.4 in the partition's
+detailed route.** The partition's clock trunk is routed alone behind
+blockages, its last stray nets routed again, held while every other net
+routes, and released for a clean-up route of the whole layout. In run
+pipe-final-16 that left no trunk piece over 1 um below M5 (21 in release-9),
+and the partition's routing, drc and lvs checks passed at sign-off, with setup
++14.7 ps and hold +5.3 ps at the final stage. That build's top and a complete
+`make signoff` on it had not finished when these figures were written, so the
+new flow is not yet signed off as a whole. Every other figure here is release
+1.4's.
+
 **Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
@@ -91,7 +102,7 @@ It runs the model's unit tests, the four-state check, sign-off's `lock`,
 flow through global placement with its stage checks, the floorplan and scan
 check and the failing cases that each of these checks must reject, and
 `signoff run --early` at both levels. It prints one line per check and ends
-with `N passed, N failed`. At commit dffdf24 (release 1.4's flow with its records) it gave 12 passed, 0 failed.
+with `N passed, N failed`. At commit 99dbb5e (the partition's new trunk route, with its records) it gave 12 passed, 0 failed.
 
 Other targets:
 
