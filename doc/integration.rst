@@ -368,8 +368,8 @@ preparing the hand-off found.
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             42 pieces over 1 um below M6 at the top,      release-9,
-                               longest 3.4 um, and 227 in the merged         pipe-final-16
+clock trunk layers             49 pieces over 1 um below M6 at the top,      top-final-19,
+                               longest 6.4 um, and 66 in the merged          pipe-final-16
                                layout; the partition has none since its
                                trunk is routed alone, repaired and held
 repeatability                  until commit 1fddcbd the partition's ECO      eco-det-1,

@@ -72,9 +72,19 @@ routing and drc at sign-off                  pass               pass
 The trade is the trunk's double spacing: the clean-up route needs the trunk at
 default spacing, and neither the specification nor the plan asks for it.
 
-Not read. The top's build on this partition (run top-final-19, the same top
-flow as release-9) had finished its detailed route with 0 violations and
-reached its ECO route when this record was written. The whole build's sign-off
-in ``make signoff``, at both levels, and the project's own checks on it (flat
-timing, skew, scan shift, the top's and the merged layout rule checks) were not
-read, so this partition is not yet signed off inside a complete build.
+The top's build on this partition (run top-final-19, release 1.4's top flow)
+finished its final stage with setup +33.0 ps at SS and hold +10.1 ps at FF. Its
+layout rule checks, run by hand beside ``make signoff``'s own checks::
+
+    FAIL trunk: 3395 pieces off M6-M7 on 137 trunk nets, 49 longer than 1.0 um (M2 3, M3 24, M4 7, M5 15), longest 6.430 um
+    FAIL trunk: 66 pieces over 1.0 um off the trunk layers, 0 in 8 copies (0 each, off M5-M6) and 66 at the top (off M6-M7), longest 6.430 um
+
+Against release-9 the merged count fell from 227 to 66, all at the top, while
+the top's own count rose from 42 to 49 and its longest piece from 3.352 to
+6.430 um (on ``clknet_5_6__leaf_clk_tap_3``, M5); the top was laid out again on
+the new partition's views, and that piece was not traced.
+
+Not read. Sign-off of the top, the partition's sign-off inside ``make
+signoff``, and the project's flat timing, skew and scan shift checks on this
+build had not finished when this record was written, so the new flow is not yet
+signed off as a whole.

@@ -71,6 +71,7 @@ top-final-18      lir_top     final         +46.8     0       +9.9 ff   0       
 pipe-trunk-5      both        detail route  +5.4      0       -1.9 ff   --         0     copies of release-9, trunk 6 pieces, top 3
 pipe-trunk-6      lir_pipe    trunk route   --        --      --        --         0     4 trunk pieces traced, repair route: 0
 pipe-final-16     lir_pipe    sign-off      +14.7     0       +5.3 ff   0          0     trunk repaired, held, cleaned up: 0 pieces
+top-final-19      lir_top     final         +33.0     0       +10.1 ff  0          --    on pipe-final-16, trunk 49, merged 66
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
