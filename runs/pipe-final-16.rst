@@ -84,7 +84,17 @@ the top's own count rose from 42 to 49 and its longest piece from 3.352 to
 6.430 um (on ``clknet_5_6__leaf_clk_tap_3``, M5); the top was laid out again on
 the new partition's views, and that piece was not traced.
 
-Not read. Sign-off of the top, the partition's sign-off inside ``make
-signoff``, and the project's flat timing, skew and scan shift checks on this
-build had not finished when this record was written, so the new flow is not yet
-signed off as a whole.
+The partition's sign-off inside ``make signoff``, on the final GDS::
+
+    SIGNOFF PASS lir_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Flat timing on the whole build, run by hand beside it::
+
+    flat timing ss func: setup WNS +14.8 ps, TNS 0.0 ps; hold WNS +30.6 ps, TNS 0.0 ps; PASS
+    flat timing ss shift: setup WNS +614.2 ps, TNS 0.0 ps; hold WNS +30.6 ps, TNS 0.0 ps; PASS
+    flat timing ff func: setup WNS +248.7 ps, TNS 0.0 ps; hold WNS +10.1 ps, TNS 0.0 ps; PASS
+
+Not read. The top's sign-off, flat timing at FF in ``shift``, skew, scan shift
+and the other project checks of ``make signoff`` on this build had not finished
+when this record was written, so the new flow is not yet signed off as a
+whole.

@@ -39,8 +39,8 @@ detailed route.** The partition's clock trunk is routed alone behind
 blockages, its last stray nets routed again, held while every other net
 routes, and released for a clean-up route of the whole layout. In run
 pipe-final-16 that left no trunk piece over 1 um below M5 (21 in release-9),
-and the partition's routing, drc and lvs checks passed at sign-off, with setup
-+14.7 ps and hold +5.3 ps at the final stage. That build's top reached its final
+and the partition's sign-off in `make signoff` gave SIGNOFF PASS (29 checks),
+with setup +14.7 ps and hold +5.3 ps at the final stage. That build's top reached its final
 stage with setup +33.0 ps and hold +10.1 ps (run top-final-19), but its
 sign-off and the rest of `make signoff` had not finished when these figures
 were written, so the new flow is not yet signed off as a whole. Every other figure here is release
