@@ -93,8 +93,11 @@ Flat timing on the whole build, run by hand beside it::
     flat timing ss func: setup WNS +14.8 ps, TNS 0.0 ps; hold WNS +30.6 ps, TNS 0.0 ps; PASS
     flat timing ss shift: setup WNS +614.2 ps, TNS 0.0 ps; hold WNS +30.6 ps, TNS 0.0 ps; PASS
     flat timing ff func: setup WNS +248.7 ps, TNS 0.0 ps; hold WNS +10.1 ps, TNS 0.0 ps; PASS
+    flat timing ff shift: setup WNS +835.3 ps, TNS 0.0 ps; hold WNS +10.1 ps, TNS 0.0 ps; PASS
 
-Not read. The top's sign-off, flat timing at FF in ``shift``, skew, scan shift
+The top's sign-off had failed none of its first groups at the time of writing.
+
+Not read. The top's sign-off verdict, skew, scan shift
 and the other project checks of ``make signoff`` on this build had not finished
 when this record was written, so the new flow is not yet signed off as a
 whole.
