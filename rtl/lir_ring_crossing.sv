@@ -27,6 +27,14 @@ module lir_ring_crossing (
   logic busy;
   logic acknowledge;
   logic accept;
+  logic [5:0] hold_count;
+  logic hold_done;
+
+  // After core reset, ready stays low for 64 clk cycles, so that the ring side's
+  // synchronized ready has fallen and any request raised on its old value has been
+  // answered not ready and dropped before ready can rise (at most 15 clk periods
+  // per ring_clk period)
+  localparam int unsigned HOLD_CYCLES = 64;
 
   // Synchronize the request into clk
   lir_sync u_request_sync (
@@ -56,6 +64,16 @@ module lir_ring_crossing (
 
   assign accept = request_seen && ready && !busy;
 
+  // Count the ready hold after core reset
+  assign hold_done = hold_count == 6'(HOLD_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_count <= '0;
+    else if (!hold_done)
+      hold_count <= hold_count + 6'd1;
+  end
+
   // Run the core half of the handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +83,7 @@ module lir_ring_crossing (
       op_start <= 1'b0;
     end else begin
       op_start <= accept;
-      if (!request_seen)
+      if (hold_done && !request_seen)
         ready <= 1'b1;
       if (accept)
         busy <= 1'b1;
