@@ -207,7 +207,10 @@ synchronizer. No memory is cleared by reset.
 ================================ ================================= ================================
 first use after release          a descriptor sampled at edge       after an idle word, each node
                                  k + 3 when ``rst_n`` is first      takes the next frame
-                                 sampled high at edge k
+                                 sampled high at edge k; a request
+                                 launched by a node up to 11
+                                 ``ring_clk`` cycles after edge k
+                                 is answered not ready
 descriptors                      ignored, with no result            keep flowing
 ``res_valid``, ``res_data``      results of descriptors sampled     keep flowing
                                  up to edge j - 10 still leave,

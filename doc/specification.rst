@@ -396,11 +396,21 @@ stable while its request is high.
    request. The core side sees the request low, then drops the acknowledge and
    busy together.
 
-The core side's ready is low in core reset, and after core reset stays low
-until the core side has seen the request low. While its request is high, the
-ring side checks ready in every cycle, and when it is low drops the request and
-answers not ready (outcome unknown). A request taken while ready is low is
-answered not ready at once. The response register is not cleared by core reset.
+The core side's ready is low in core reset. After core reset it stays low for
+64 ``clk`` cycles, and then until the core side has seen the request low. While
+its request is high, the ring side checks ready in every cycle, and when it is
+low drops the request and answers not ready (outcome unknown). A request taken
+while ready is low is answered not ready at once. The response register is not
+cleared by core reset.
+
+The 64-cycle hold outlasts the ring side's ready synchronizer. A request raised
+on a ready value from before the reset is therefore dropped and answered not
+ready, and the core side has seen it low, before ready rises again, so an
+operation answered not ready never takes effect after the reset. This needs a
+``ring_clk`` period of at most 15 ``clk`` periods. At 833 MHz and 100 MHz, a
+node answers not ready to a request that it launches up to 11 ``ring_clk``
+cycles after the first ``clk`` edge that samples ``rst_n`` high, and to none
+after that until the next core reset.
 
 Resets
 ------
