@@ -202,6 +202,10 @@ two-flop synchronizer of its own clock and a distribution register, so both
 assertion and release are synchronous. ``test_mode`` passes the pin around the
 synchronizer. No memory is cleared by reset.
 
+Neither reset has an asynchronous clear, so a pulse between two clock edges or a
+reset with its clock stopped has no effect. You must hold each reset low for at
+least two cycles of its own clock, with that clock running.
+
 ================================ ================================= ================================
                                  core reset alone (``rst_n``)      ring reset alone (``ring_rst_n``)
 ================================ ================================= ================================

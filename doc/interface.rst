@@ -46,6 +46,8 @@ is low in every other cycle.
 Reset
 -----
 
+You must hold each reset low for at least two cycles of its own clock, with
+that clock running, because the pin is only sampled on that clock's edges.
 If ``rst_n`` is first sampled high at clock edge k, the first descriptor
 accepted is the one sampled at edge k + 3. That cycle is cycle 0 of the time
 base. Descriptors sampled earlier are ignored and give no result. Assertion
@@ -88,9 +90,9 @@ response to a read. A read request has length 0. Clear takes the table number
 in its address word (0 and 1 the hash tables, 2 the child configuration, 3 the
 parent configuration).
 
-A response returns to the master at ``ring_out`` with the request's tag. Every
-request taken by a node gets exactly one response, except a frame whose word
-count disagrees with its header, which gets none.
+A response returns to the master at ``ring_out`` with the request's tag. A node
+that holds no operation gives no response to a frame whose word count disagrees
+with its header. Every other request taken by a node gets exactly one response.
 
 When requests meet
 ------------------
@@ -115,9 +117,10 @@ control write to token state and a packet Slot order, as above. The write replac
                                           from the written value, refilled from the write's time.
 control read of token state and a packet  Slot order. The read returns the state after every
                                           packet ahead of its slot.
-clear and descriptors                     Each word is cleared in its own idle slot. A
-                                          descriptor interleaved with a clear sees each word old
-                                          or new in slot order.
+clear and descriptors                     Each word is cleared in its own idle slot, in
+                                          ascending address order. A descriptor interleaved
+                                          with a clear sees each word old or new in slot
+                                          order.
 counter read and a result                 The snapshot is taken when the root's core side
                                           accepts the read. It holds every result counted
                                           before that cycle. A result in flight may be in it or

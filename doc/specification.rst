@@ -79,6 +79,8 @@ Port default register (34 bits)
   7:0      child        child policer index for misses
   ======== ============ ==================================================
 
+Bits 47:34 of the value on the ring are ignored on a write and read as 0.
+
 Child policer configuration (64 bits, 256 entries)
   ======== ============ ==================================================
   63       enable       the child bucket is used
@@ -280,8 +282,9 @@ A token write stores the given Tc and Tp with the slot's time as its stamp and
 sets the written bit. A token read returns the bucket's state refilled to the
 slot's time, as a zero-length packet would see it, with that time as its stamp.
 A clear operation takes one idle slot for each word (256 for a hash table or the
-child configuration, 64 for the parent configuration) and finishes after the
-last. Zero is an empty hash word, a disabled child and a parent with zero rates.
+child configuration, 64 for the parent configuration), clears the words in
+ascending address order and finishes after the last. Zero is an empty hash
+word, a disabled child and a parent with zero rates.
 
 Every descriptor ahead of a control write sees the old value and every one
 behind it sees the new one. A control operation finishes when its slot leaves
@@ -321,6 +324,7 @@ Response frame: a header and ``length`` data words.
 2:0    tag          copied from the request
 ====== ============ ==========================================================
 
+Busy, not ready and bad request responses are a header alone, with length 0.
 Data word i carries bits 16i+15 to 16i of the value.
 
 Pipe targets
@@ -361,11 +365,11 @@ A node passes response frames unchanged and request frames with a hop count
 above zero with the hop count decremented. It removes a request frame with hop
 count zero from the ring and takes it:
 
-* If its word count is not 2 + ``length``, the frame is discarded with no
-  response.
-* If the node holds an unfinished operation, the request is answered busy. The
-  busy response (a header alone) takes the place of the request's first word,
-  and the rest of the request's slots become idle.
+* If the node holds an unfinished operation, the request is answered busy,
+  whatever its word count, target or length. The busy response takes the place
+  of the request's first word, and the rest of the request's slots become idle.
+* Otherwise, if its word count is not 2 + ``length``, the frame is discarded
+  with no response.
 * Otherwise the node takes the operation and owes one response, which it sends
   once the operation has finished.
 
