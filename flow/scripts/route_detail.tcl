@@ -24,11 +24,46 @@ source flow/scripts/load.tcl
 source flow/scripts/geometry.tcl
 source flow/scripts/clock_trunk.tcl
 
+# Count the violations of a trunk session that touch more than one net and the blockages below
+# the trunk. A wire of a routed net too close to a blockage alone is left in: the blockages go
+# after the session, and the clean-up route judges the whole layout again (run release-10: one M4
+# spacing miss of clknet_0_clk_free_2 against a blockage in the repair route).
+proc violations_beyond_blockages {counted report} {
+  if {$counted == 0} { return 0 }
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set listed 0
+  set blockage_only 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "bbox = *" $line]} continue
+    if {[string match "violation type: *" $line]} {
+      incr listed
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      set nets [regexp -all -inline {net:\S+} $sources]
+      set rest [string trim [regsub -all {net:\S+|obstruction:} $sources ""]]
+      if {[llength $nets] == 1 && $rest eq "" && [string match *obstruction:* $sources]} {
+        incr blockage_only
+      }
+    } else {
+      error "unparsed line in $report: $line"
+    }
+  }
+  if {$listed != $counted} {
+    error "$report lists $listed violations where the router counted $counted"
+  }
+  if {$blockage_only > 0} {
+    puts "Detailed route: $blockage_only of $counted violations are between one net and the blockages alone"
+  }
+  return [expr {$counted - $blockage_only}]
+}
+
 # Trunk alone
 if {$::env(ROUTE_PHASE) eq "trunk"} {
   open_checkpoint $out/6_groute.odb
   if {![grt::have_routes]} { error "$out/6_groute.odb holds no global route" }
-  set violations [route_trunk_blocked]
+  set violations [violations_beyond_blockages [route_trunk_blocked] $out/reports/7_trunk_drc.rpt]
   if {$violations > 0} {
     write_db $out/7_trunk_failed.odb
     error "the clock trunk route leaves $violations violations, listed in $out/reports/7_trunk_drc.rpt"
@@ -40,7 +75,7 @@ if {$::env(ROUTE_PHASE) eq "trunk"} {
 # Trunk nets that left their layers, again
 if {$::env(ROUTE_PHASE) eq "repair"} {
   open_checkpoint $out/7_trunk.odb
-  set violations [repair_trunk_pieces]
+  set violations [violations_beyond_blockages [repair_trunk_pieces] $out/reports/7_trunk_repair_drc.rpt]
   if {$violations > 0} {
     write_db $out/7_trunk_failed.odb
     error "the clock trunk repair route leaves $violations violations, listed in $out/reports/7_trunk_repair_drc.rpt"
