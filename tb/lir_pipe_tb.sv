@@ -113,8 +113,7 @@ module lir_pipe_tb;
 
     // Fresh pipe for every scenario
     core_reset(4);
-    wait_core_live();
-    wait_cycles(4);
+    wait_reset_window();
     vector_ring(name, ring_lines);
 
     // Stimulus one line a cycle
@@ -354,7 +353,7 @@ module lir_pipe_tb;
         test_lookup(0);
         readback_pipe(0, 40, 44);
         core_reset(3);
-        wait_core_live();
+        wait_reset_window();
         test_every_bucket(0);
       end
       default: fail($sformatf("unknown test %s", test_name));

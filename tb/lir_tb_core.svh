@@ -29,6 +29,9 @@
   localparam int MAX_ERRORS = 40;
   localparam real RING_PERIOD_NS = 10.0;
 
+  // Ring cycles after a core reset's release in which a node may answer not ready
+  localparam int RESET_WINDOW_RINGS = 11;
+
   typedef struct {
     int          kind;
     logic [95:0] desc;
@@ -57,6 +60,7 @@
     int           exp_words;
     longint unsigned now_sent;
     bit           slot_taken;
+    int unsigned  first_ring;
   } ring_op_t;
 
   typedef struct {
@@ -101,6 +105,8 @@
   int unsigned ring_cycle;
   int unsigned cycles_done;
   int unsigned rings_done;
+  realtime clk_rise_ns;
+  realtime ring_rise_ns;
 
   int errors;
   int checked;
@@ -523,8 +529,15 @@
     end
   end
 
-  always @(posedge clk) clk_edges = clk_edges + 1;
-  always @(posedge ring_clk) ring_edges = ring_edges + 1;
+  always @(posedge clk) begin
+    clk_edges = clk_edges + 1;
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
+    ring_rise_ns = $realtime;
+  end
 
   always @(negedge clk) begin
     cycle = clk_edges + 1;

@@ -20,6 +20,7 @@
     if (!write) op.exp_words = pipe < 0 ? root_read_words(target) : pipe_words(target);
     op.now_sent = 0;
     op.slot_taken = 0;
+    op.first_ring = 0;
     return op;
   endfunction
 
@@ -60,8 +61,49 @@
     tag_busy[op.tag] = 1;
     resp_seen[op.tag] = 0;
     op.now_sent = slot_now(cycle + 1);
+    op.first_ring = ring_cycle + 1 + ring_tx_q.size();
     tag_op[op.tag] = op;
     frame_words(op, gap < 0 ? gap_after(op) : gap);
+  endtask
+
+  // Edge times, counted from the latest edge of each clock
+  function automatic realtime clk_edge_ns(input int unsigned index);
+    return clk_rise_ns + (real'(index) - real'(clk_edges)) * period_ns;
+  endfunction
+
+  function automatic realtime ring_edge_ns(input int unsigned index);
+    return ring_rise_ns + (real'(index) - real'(ring_edges)) * RING_PERIOD_NS;
+  endfunction
+
+  // Last clk edge at or before a time
+  function automatic int unsigned clk_edge_at(input realtime at_ns);
+    return clk_edges + $rtoi((at_ns - clk_rise_ns) / period_ns);
+  endfunction
+
+  // First clk edge that sampled rst_n high after the latest core reset
+  function automatic realtime reset_release_ns();
+    return clk_edge_ns(first_accept_cycle - RST_DELAY);
+  endfunction
+
+  // Ring edge on which the addressed node takes a frame: the closing idle word passes an input
+  // and an output register in every node ahead of it and then the node's own input register.
+  // The node launches the request on this edge or later.
+  function automatic int unsigned launch_edge(input ring_op_t op);
+    return op.first_ring + 2 + op.length + 2 * op.node + 1;
+  endfunction
+
+  function automatic real launch_after_reset_ns(input ring_op_t op);
+    return ring_edge_ns(launch_edge(op)) - reset_release_ns();
+  endfunction
+
+  function automatic bit launched_in_window(input ring_op_t op);
+    return launch_after_reset_ns(op) <= RESET_WINDOW_RINGS * RING_PERIOD_NS;
+  endfunction
+
+  // Wait until a request sent now launches after the not-ready window of the latest core reset
+  task automatic wait_reset_window();
+    wait_core_live();
+    while ($realtime <= reset_release_ns() + RESET_WINDOW_RINGS * RING_PERIOD_NS) next_ring();
   endtask
 
   task automatic ring_wait_sent();
@@ -384,13 +426,14 @@
   endtask
 
   // Core reset pulse of a number of cycles
-  task automatic core_reset(input int low_cycles);
+  task automatic core_reset(input int low_cycles, input bit quiet = 0);
     rst_req = 1;
     wait_cycles(low_cycles);
     rst_req = 0;
     next_cycle();
-    note($sformatf("reset: rst_n low in cycles %0d to %0d, first descriptor taken in cycle %0d",
-                   reset_assert_cycle, cycle - 1, first_accept_cycle));
+    if (!quiet)
+      note($sformatf("reset: rst_n low in cycles %0d to %0d, first descriptor taken in cycle %0d",
+                     reset_assert_cycle, cycle - 1, first_accept_cycle));
   endtask
 
   task automatic ring_reset(input int low_cycles);

@@ -568,6 +568,7 @@
     logic [63:0] written_word;
     op = new_op(pipe, 0, TGT_CTOKEN, probe_child);
     op.apply = APPLY_NEVER;
+    wait_reset_window();
     wait_tick_margin(300);
     full_word = {24'(burst_bytes(12'(burst(250, 2)))), 24'(burst_bytes(12'(burst(250, 3)))), 4'h0,
                  slot_now(cycle + 1)[11:0]};
@@ -586,11 +587,13 @@
       model[pipe].token_write(probe_child, {24'd5, 24'd5, 16'h0}, slot_now(cycle));
   endtask
 
-  // Send a request right after a reset; not ready is allowed only while ready is low
+  // Send a request right after a reset and again while it is answered not ready. Not ready is
+  // allowed only for a launch inside the window after the reset.
   task automatic request_after_reset(input int pipe, input int child);
     ring_op_t op;
     ring_resp_t resp;
     int attempts;
+    bit retry;
     attempts = 0;
     do begin
       op = new_op(pipe, 0, TGT_CHILD, child);
@@ -598,13 +601,18 @@
       if (attempts == 0) ring_align(ring_cycle + 1);
       ring_do(op, resp);
       attempts++;
-      if (resp.status != ST_DONE && resp.status != ST_NOTREADY)
+      retry = resp.status == ST_NOTREADY && launched_in_window(op);
+      if (resp.status == ST_NOTREADY && !retry)
+        fail($sformatf("request after reset launched %0.1f ring cycles after the release answered not ready",
+                       launch_after_reset_ns(op) / RING_PERIOD_NS));
+      else if (resp.status != ST_DONE && resp.status != ST_NOTREADY)
         fail($sformatf("request after reset answered with status %0d", resp.status));
-    end while (resp.status == ST_NOTREADY && attempts < 4);
+    end while (retry);
     settle();
     if (resp.status != ST_DONE) fail("request after reset never done");
-    note($sformatf("reset: request in the first ring cycle after the reset done after %0d attempt(s)",
-                   attempts));
+    note($sformatf("reset: request in the first ring cycle after the reset done after %0d attempt(s), %s",
+                   attempts, $sformatf("the last launched %0.1f ring cycles after the release",
+                                       launch_after_reset_ns(op) / RING_PERIOD_NS)));
   endtask
 
   // Wait for the first cycle in which the core accepts descriptors again

@@ -108,7 +108,7 @@ module lir_top_tb;
     ring_simple(new_op(-1, 1, TGT_PERIOD, 0, 128'd16));
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
     core_reset(3);
-    wait_core_live();
+    wait_reset_window();
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
     note("root: tick period written below 16, read back, restored by a core reset");
   endtask
@@ -449,7 +449,7 @@ module lir_top_tb;
 
     // Exact time base again
     core_reset(3);
-    wait_core_live();
+    wait_reset_window();
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
   endtask
 
@@ -472,6 +472,7 @@ module lir_top_tb;
     end
     drain();
     report_checked("reset state: first packets after a core reset find full buckets");
+    wait_reset_window();
     wait_tick_margin(700);
     for (int p = 0; p < 4; p++) ops.push_back(new_op(p, 0, TGT_CTOKEN, p));
     ring_batch(ops);
