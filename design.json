@@ -70,7 +70,8 @@
       "+test=ctrl_rate",
       "+test=ring_stream",
       "+test=refresh_round",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,10 @@ document, drive only the ports of the design. ``tb/lir_top_tb.sv`` tests
 lookup, both hashes and the meters in SystemVerilog, a ring master that checks
 every response by its tag, and the scenarios. Every result is checked against
 the scoreboard at its exact latency (13 cycles at the top, 11 at the partition).
+After a core reset, a node can answer not ready to a request that it launches
+within the window given in "The crossing" in the specification. The master
+waits out that window before any request that must be done, and a not ready
+answer to a request launched after it fails the run.
 The partition's ``vectors`` run also reads the reference model's scenarios from
 ``tests/cases`` and checks every result against the model's expected values.
 
@@ -50,6 +54,10 @@ top ``ring_stream``       second-review case S2: ten-word writes streamed with
 top ``refresh_round``     second-review case S1: policers configured after a full
                           refresh round find full buckets
 top ``wrap``              stamp wrap at a tick period of 16
+top ``reset_window``      R5 with the ready hold: core resets of 1 to 8 cycles
+                          swept across the launch of a port default write, a hash
+                          table clear and a tick period write, and past the end of
+                          the not-ready window
 pipe ``workload``         full rate, throughput and latency figures
 pipe ``vectors``          the reference model's four scenarios, 2,777 results
 pipe ``forward``          R1 at distances 1 to 5, with and without a tick between,
@@ -117,6 +125,13 @@ Known limits
 * The top's ``wrap`` run restarts its own time base at the response to the
   period write, which can be a few ticks off the design's. It only checks results
   that such an error cannot change.
+* The bench cannot see when a node raises its request. It takes the launch as
+  the ring edge on which the node has the whole frame, counting two ring cycles
+  for each node ahead (the ``reset_window`` run checks this with a passing
+  frame). The RTL raises the request one edge later, so a not ready answer up to
+  one ring cycle past the window would go unflagged. In the ``reset_window`` run,
+  the latest request answered not ready was taken 9.0 ring cycles after the
+  release.
 * The every-bucket scenario runs only at the partition, because at the top it
   would cost about 10 s of ring traffic.
 * Lost low bits of the refill headroom subtract stay invisible, because the

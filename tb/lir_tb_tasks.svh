@@ -85,9 +85,9 @@
     return clk_edge_ns(first_accept_cycle - RST_DELAY);
   endfunction
 
-  // Ring edge on which the addressed node takes a frame: the closing idle word passes an input
-  // and an output register in every node ahead of it and then the node's own input register.
-  // The node launches the request on this edge or later.
+  // Estimate the ring edge on which the addressed node takes a frame. Its closing idle word
+  // passes an input and an output register in each node ahead, then the node's own input
+  // register. The node raises the request on this edge or later.
   function automatic int unsigned launch_edge(input ring_op_t op);
     return op.first_ring + 2 + op.length + 2 * op.node + 1;
   endfunction

@@ -540,10 +540,207 @@ module lir_top_tb;
     test_root_reads(1);
   endtask
 
+  // Reset window sweep
+  string window_kind[3];
+  int window_done[3];
+  int window_notready[3];
+  int window_wrong[3];
+  int window_after[3];
+  real window_last_notready[3];
+  real window_first_done[3];
+  logic [29:0] window_keys[2];
+  int window_words[2];
+
+  // Write one entry in a low and one in a high word of pipe 3's hash table 1
+  task automatic window_entries();
+    ring_op_t ops[$];
+    foreach (window_keys[k])
+      plan_entry(3, 1, window_keys[k], k, make_entry(1, window_keys[k], 3100 + k, 310 + k, 0));
+    plan_flush(ops);
+    ring_batch(ops);
+  endtask
+
+  // Check the ring transit that the launch estimate relies on
+  task automatic check_ring_transit();
+    ring_frame_t frame;
+    logic [15:0] header;
+    int unsigned start;
+    header = {4'd12, 1'b0, 1'b0, 3'd1, 4'd0, 3'd0};
+    frame.length = 2;
+    frame.words[0] = {4'd12 - 4'(HOP0 + NP), header[11:0]};
+    frame.words[1] = 16'h0A5A;
+    pass_expect.push_back(frame);
+    start = ring_cycle + 1 + ring_tx_q.size();
+    ring_tx_q.push_back({1'b1, header});
+    ring_tx_q.push_back({1'b1, frame.words[1]});
+    ring_tx_q.push_back(17'h0);
+    while (ring_out_valid !== 1'b1 && ring_cycle < start + 100) next_ring();
+    if (ring_cycle - start != 2 * (HOP0 + NP) + 1)
+      fail($sformatf("reset window: a passing frame took %0d ring cycles, the launch estimate assumes %0d",
+                     ring_cycle - start, 2 * (HOP0 + NP) + 1));
+    wait_ring(4);
+    if (pass_expect.size() != 0) fail("reset window: the passing frame did not leave the ring");
+    pass_expect.delete();
+    note($sformatf("reset window: a passing frame crossed %0d nodes in %0d ring cycles", HOP0 + NP,
+                   ring_cycle - 4 - start));
+  endtask
+
+  // Run one reset case. A port default write to pipe 6, a clear of pipe 3's hash table 1 and a
+  // tick period write are timed so that their nodes take them on one ring edge, and the reset is
+  // asserted an offset of clk cycles from that edge.
+  task automatic window_case(input int low_cycles, input int offset);
+    ring_op_t ops[3];
+    ring_op_t op;
+    ring_resp_t resp[3];
+    logic [127:0] value;
+    int unsigned launch;
+    int unsigned lead;
+    int unsigned start[3];
+    int reset_edge;
+    int pick;
+    bit sent[3];
+    bit wrong[3];
+    int errors_before;
+    real after_ns;
+
+    ops[0] = new_op(6, 1, TGT_DEFAULT, 0, {94'h0, make_default(0, 142, 242, 9)});
+    ops[1] = new_op(3, 1, TGT_CLEAR, 1);
+    ops[2] = new_op(-1, 1, TGT_PERIOD, 0, 128'd1234);
+    lead = 0;
+    foreach (ops[i]) begin
+      ops[i].exp_status = -1;
+      ops[i].apply = APPLY_NEVER;
+      if (launch_edge(ops[i]) > lead) lead = launch_edge(ops[i]);
+    end
+
+    // Pick a launch edge late enough for the first frame and for the reset ahead of it
+    launch = ring_cycle + 1 + ring_tx_q.size() + lead;
+    reset_edge = int'(clk_edge_at(ring_edge_ns(launch))) + offset;
+    while (reset_edge < int'(cycles_done) + 3) begin
+      launch++;
+      reset_edge = int'(clk_edge_at(ring_edge_ns(launch))) + offset;
+    end
+
+    // Send the frames in ring order, each one timed to its node
+    foreach (ops[i]) begin
+      start[i] = launch - launch_edge(ops[i]);
+      sent[i] = 0;
+    end
+    for (int n = 0; n < 3; n++) begin
+      pick = -1;
+      foreach (ops[i]) if (!sent[i] && (pick < 0 || start[i] < start[pick])) pick = i;
+      sent[pick] = 1;
+      ring_align(start[pick]);
+      op = ops[pick];
+      ring_send(op, 1);
+      ops[pick] = op;
+      if (launch_edge(op) != launch) fail("bench: reset window frame not aligned to its launch");
+    end
+
+    // Pulse the reset and collect the answers
+    while (int'(cycles_done) + 1 < reset_edge) next_cycle();
+    core_reset(low_cycles, 1);
+    if (int'(reset_assert_cycle) != reset_edge) fail("bench: reset window reset not at its planned edge");
+    foreach (ops[i]) ring_wait(ops[i].tag, resp[i]);
+
+    // Count the answers and apply done operations to the model
+    foreach (ops[i]) begin
+      after_ns = launch_after_reset_ns(ops[i]);
+      if (after_ns > RESET_WINDOW_RINGS * RING_PERIOD_NS) window_after[i]++;
+      if (resp[i].status == ST_DONE) begin
+        window_done[i]++;
+        if (after_ns < window_first_done[i]) window_first_done[i] = after_ns;
+        if (ops[i].pipe < 0) root_op_model(ops[i], value);
+        else pipe_op_model(ops[i].pipe, ops[i], slot_now(cycle), value);
+      end else if (resp[i].status == ST_NOTREADY) begin
+        window_notready[i]++;
+        if (after_ns > window_last_notready[i]) window_last_notready[i] = after_ns;
+        if (after_ns > RESET_WINDOW_RINGS * RING_PERIOD_NS)
+          fail($sformatf("reset window: %s launched %0.1f ring cycles after the release answered not ready",
+                         window_kind[i], after_ns / RING_PERIOD_NS));
+      end else begin
+        fail($sformatf("reset window: %s answered with status %0d", window_kind[i], resp[i].status));
+      end
+    end
+
+    // Check the pipe 6 default with a miss and the pipe 3 entries with hits
+    wait_core_live();
+    errors_before = errors;
+    push_desc(6, next_handle_desc(6, random_key(), 100, GREEN));
+    drain();
+    wrong[0] = errors != errors_before;
+    errors_before = errors;
+    foreach (window_keys[k]) push_desc(3, next_handle_desc(3, window_keys[k], 200, GREEN));
+    drain();
+    wrong[1] = errors != errors_before;
+
+    // Read the tick period once the window is over
+    wait_reset_window();
+    errors_before = errors;
+    ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
+    wrong[2] = errors != errors_before;
+
+    // Report wrong states and restore the entries
+    foreach (ops[i]) begin
+      if (!wrong[i]) continue;
+      window_wrong[i]++;
+      fail($sformatf("reset window: %s answered %s after a %0d-cycle reset %0d clk cycles before the launch (%0.1f ring cycles after the release) left a wrong state",
+                     window_kind[i], resp[i].status == ST_DONE ? "done" : "not ready", low_cycles, -offset,
+                     launch_after_reset_ns(ops[i]) / RING_PERIOD_NS));
+    end
+    if (resp[1].status == ST_DONE || wrong[1]) window_entries();
+  endtask
+
+  task automatic test_reset_window();
+    int offsets[$];
+    int cases;
+    window_kind = '{"port default write", "hash table clear", "tick period write"};
+    foreach (window_kind[i]) begin
+      window_done[i] = 0;
+      window_notready[i] = 0;
+      window_wrong[i] = 0;
+      window_after[i] = 0;
+      window_last_notready[i] = -1.0e9;
+      window_first_done[i] = 1.0e9;
+    end
+    window_words = '{2, 250};
+    foreach (window_keys[k]) window_keys[k] = key_for(1, window_words[k]);
+    window_entries();
+    check_ring_transit();
+
+    // Sweep the reset from the launch to past the window
+    // Steps are one clk cycle near the launch and two across the end of the window.
+    cases = 0;
+    for (int low = 1; low <= 8; low++) begin
+      offsets.delete();
+      for (int d = -2; d >= -44; d--) offsets.push_back(d);
+      for (int d = -48; d > -(low + 70); d -= 4) offsets.push_back(d);
+      for (int d = -(low + 70); d >= -(low + 100); d -= 2) offsets.push_back(d);
+      for (int d = -(low + 106); d >= -(low + 136); d -= 6) offsets.push_back(d);
+      foreach (offsets[i]) window_case(low, offsets[i]);
+      cases += offsets.size();
+      settle();
+      report_checked($sformatf("reset window: %0d resets of %0d cycle(s), %0d to %0d clk cycles before the launch",
+                               offsets.size(), low, -offsets[0], -offsets[offsets.size() - 1]));
+    end
+
+    // Report each kind, which must have given both answers
+    foreach (window_kind[i]) begin
+      note($sformatf("reset window: %s, %0d cases, %0d done, %0d not ready, %0d wrong states, %0d launched after the window",
+                     window_kind[i], cases, window_done[i], window_notready[i], window_wrong[i], window_after[i]));
+      if (window_notready[i] > 0 && window_done[i] > 0)
+        note($sformatf("reset window: %s, last not ready launched %0.1f, first done %0.1f ring cycles after the release",
+                       window_kind[i], window_last_notready[i] / RING_PERIOD_NS,
+                       window_first_done[i] / RING_PERIOD_NS));
+      if (window_notready[i] == 0) fail($sformatf("reset window: no %s was answered not ready", window_kind[i]));
+      if (window_done[i] == 0) fail($sformatf("reset window: no %s was done", window_kind[i]));
+    end
+  endtask
+
   task automatic run();
     bench_setup();
     fork
-      watchdog(400.0e3);
+      watchdog(test_name == "reset_window" ? 1.5e6 : 400.0e3);
     join_none
     tests_setup();
     power_up();
@@ -602,6 +799,7 @@ module lir_top_tb;
       "ctrl_rate": test_ctrl_rate();
       "ring_stream": test_stream();
       "refresh_round": test_refresh_round();
+      "reset_window": test_reset_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();
