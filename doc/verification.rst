@@ -56,8 +56,8 @@ top ``refresh_round``     second-review case S1: policers configured after a ful
 top ``wrap``              stamp wrap at a tick period of 16
 top ``reset_window``      R5 with the ready hold: core resets of 1 to 8 cycles
                           swept across the launch of a port default write, a hash
-                          table clear and a tick period write, and past the end of
-                          the not-ready window
+                          table clear and a tick period write, through the hold
+                          and past the end of the not-ready window
 pipe ``workload``         full rate, throughput and latency figures
 pipe ``vectors``          the reference model's four scenarios, 2,777 results
 pipe ``forward``          R1 at distances 1 to 5, with and without a tick between,
@@ -125,13 +125,17 @@ Known limits
 * The top's ``wrap`` run restarts its own time base at the response to the
   period write, which can be a few ticks off the design's. It only checks results
   that such an error cannot change.
-* The bench cannot see when a node raises its request. It takes the launch as
-  the ring edge on which the node has the whole frame, counting two ring cycles
-  for each node ahead (the ``reset_window`` run checks this with a passing
-  frame). The RTL raises the request one edge later, so a not ready answer up to
-  one ring cycle past the window would go unflagged. In the ``reset_window`` run,
-  the latest request answered not ready was taken 9.0 ring cycles after the
-  release.
+* The bench cannot see when a node takes a frame or raises its request. It
+  takes both as the ring edge on which the node has the whole frame, counting
+  two ring cycles for each node ahead (the ``reset_window`` run checks this with
+  a passing frame). The RTL raises the request one edge later, so a not ready
+  answer up to one ring cycle past the window would go unflagged. A request
+  taken within 64 ``clk`` cycles of the release must be answered not ready,
+  which assumes that the node decides on ready no later than that edge. This
+  bound ignores the reset's distribution registers and the synchronizer, so a
+  hold cut from 64 to 48 cycles fails the run but one cut to 56 passes. In the
+  ``reset_window`` run, the latest request answered not ready was taken 9.0
+  ring cycles after the release.
 * The every-bucket scenario runs only at the partition, because at the top it
   would cost about 10 s of ring traffic.
 * Lost low bits of the refill headroom subtract stay invisible, because the

@@ -29,7 +29,9 @@
   localparam int MAX_ERRORS = 40;
   localparam real RING_PERIOD_NS = 10.0;
 
-  // Ring cycles after a core reset's release in which a node may answer not ready
+  // Ready hold after a core reset in clk cycles, and the ring cycles after the release in which
+  // a node may answer not ready
+  localparam int READY_HOLD_CYCLES = 64;
   localparam int RESET_WINDOW_RINGS = 11;
 
   typedef struct {

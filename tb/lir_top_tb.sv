@@ -546,6 +546,7 @@ module lir_top_tb;
   int window_notready[3];
   int window_wrong[3];
   int window_after[3];
+  int window_hold[3];
   real window_last_notready[3];
   real window_first_done[3];
   logic [29:0] window_keys[2];
@@ -647,8 +648,12 @@ module lir_top_tb;
     foreach (ops[i]) begin
       after_ns = launch_after_reset_ns(ops[i]);
       if (after_ns > RESET_WINDOW_RINGS * RING_PERIOD_NS) window_after[i]++;
+      if (after_ns <= READY_HOLD_CYCLES * period_ns) window_hold[i]++;
       if (resp[i].status == ST_DONE) begin
         window_done[i]++;
+        if (after_ns <= READY_HOLD_CYCLES * period_ns)
+          fail($sformatf("reset window: %s taken %0.1f ring cycles after the release, within the ready hold, was done",
+                         window_kind[i], after_ns / RING_PERIOD_NS));
         if (after_ns < window_first_done[i]) window_first_done[i] = after_ns;
         if (ops[i].pipe < 0) root_op_model(ops[i], value);
         else pipe_op_model(ops[i].pipe, ops[i], slot_now(cycle), value);
@@ -700,6 +705,7 @@ module lir_top_tb;
       window_notready[i] = 0;
       window_wrong[i] = 0;
       window_after[i] = 0;
+      window_hold[i] = 0;
       window_last_notready[i] = -1.0e9;
       window_first_done[i] = 1.0e9;
     end
@@ -726,8 +732,10 @@ module lir_top_tb;
 
     // Report each kind, which must have given both answers
     foreach (window_kind[i]) begin
-      note($sformatf("reset window: %s, %0d cases, %0d done, %0d not ready, %0d wrong states, %0d launched after the window",
-                     window_kind[i], cases, window_done[i], window_notready[i], window_wrong[i], window_after[i]));
+      note($sformatf("reset window: %s, %0d cases, %0d done, %0d not ready, %0d wrong states", window_kind[i],
+                     cases, window_done[i], window_notready[i], window_wrong[i]));
+      note($sformatf("reset window: %s, %0d taken within the ready hold, %0d launched after the window",
+                     window_kind[i], window_hold[i], window_after[i]));
       if (window_notready[i] > 0 && window_done[i] > 0)
         note($sformatf("reset window: %s, last not ready launched %0.1f, first done %0.1f ring cycles after the release",
                        window_kind[i], window_last_notready[i] / RING_PERIOD_NS,
