@@ -61,7 +61,8 @@
       "+test=wrap",
       "+test=resets",
       "+test=ring",
-      "+test=lookup"
+      "+test=lookup",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",

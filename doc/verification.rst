@@ -69,6 +69,9 @@ pipe ``ring``             pass-through while the node answers, bad requests,
                           wrong-size frames, every target, R7
 pipe ``lookup``           lookup cases; every child and parent bucket touched
                           after a core reset
+pipe ``reset_window``     the top's sweep at the partition, one kind at a time: a
+                          port default write, a hash table clear and a child token
+                          write
 ========================= =======================================================
 
 A four-state Icarus run (``make x-check``) checks that no control output of
@@ -132,10 +135,10 @@ Known limits
   answer up to one ring cycle past the window would go unflagged. A request
   taken within 64 ``clk`` cycles of the release must be answered not ready,
   which assumes that the node decides on ready no later than that edge. This
-  bound ignores the reset's distribution registers and the synchronizer, so a
-  hold cut from 64 to 48 cycles fails the run but one cut to 56 passes. In the
-  ``reset_window`` run, the latest request answered not ready was taken 9.0
-  ring cycles after the release.
+  bound ignores the reset's distribution registers and the synchronizer, so at
+  the top a hold cut from 64 to 48 cycles fails the run but one cut to 56
+  passes. The latest request answered not ready was taken 9.0 ring cycles after
+  the release at the top and 8.5 at the partition.
 * The every-bucket scenario runs only at the partition, because at the top it
   would cost about 10 s of ring traffic.
 * Lost low bits of the refill headroom subtract stay invisible, because the

@@ -314,9 +314,10 @@ module lir_pipe_tb;
   endtask
 
   task automatic run();
+    int kinds[$];
     bench_setup();
     fork
-      watchdog(600.0e3);
+      watchdog(test_name == "reset_window" ? 1.5e6 : 600.0e3);
     join_none
     tests_setup();
     power_up();
@@ -355,6 +356,10 @@ module lir_pipe_tb;
         core_reset(3);
         wait_reset_window();
         test_every_bucket(0);
+      end
+      "reset_window": begin
+        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_TOKEN};
+        test_reset_window(kinds, 0);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1068,3 +1068,266 @@
     drain();
     report_checked("buckets: every child and parent bucket written once and read back by packets");
   endtask
+
+  // Reset window sweep
+  localparam int WINDOW_DEFAULT = 0;
+  localparam int WINDOW_CLEAR   = 1;
+  localparam int WINDOW_TOKEN   = 2;
+  localparam int WINDOW_PERIOD  = 3;
+
+  string window_kind[4];
+  int window_pipe[4];
+  int window_cases[4];
+  int window_done[4];
+  int window_notready[4];
+  int window_wrong[4];
+  int window_after[4];
+  int window_hold[4];
+  real window_last_notready[4];
+  real window_first_done[4];
+  logic [29:0] window_keys[2];
+
+  function automatic ring_op_t window_op(input int kind);
+    case (kind)
+      WINDOW_DEFAULT:
+        return new_op(window_pipe[kind], 1, TGT_DEFAULT, 0, {94'h0, make_default(0, 142, 242, 9)});
+      WINDOW_CLEAR:
+        return new_op(window_pipe[kind], 1, TGT_CLEAR, 1);
+      WINDOW_TOKEN:
+        return new_op(window_pipe[kind], 1, TGT_CTOKEN, probe_child, {64'h0, 24'd5, 24'd5, 16'h0});
+      default:
+        return new_op(-1, 1, TGT_PERIOD, 0, 128'd1234);
+    endcase
+  endfunction
+
+  // Write one entry in a low and one in a high word of hash table 1
+  task automatic window_entries(input int pipe);
+    ring_op_t ops[$];
+    foreach (window_keys[k])
+      plan_entry(pipe, 1, window_keys[k], k, make_entry(1, window_keys[k], 3100 + k, 310 + k, 0));
+    plan_flush(ops);
+    ring_batch(ops);
+  endtask
+
+  // Check the ring transit that the launch estimate relies on
+  task automatic check_ring_transit();
+    ring_frame_t frame;
+    logic [15:0] header;
+    int unsigned start;
+    int transit;
+    header = {4'd12, 1'b0, 1'b0, 3'd1, 4'd0, 3'd0};
+    frame.length = 2;
+    frame.words[0] = {4'd12 - 4'(HOP0 + NP), header[11:0]};
+    frame.words[1] = 16'h0A5A;
+    pass_expect.push_back(frame);
+    start = ring_cycle + 1 + ring_tx_q.size();
+    ring_tx_q.push_back({1'b1, header});
+    ring_tx_q.push_back({1'b1, frame.words[1]});
+    ring_tx_q.push_back(17'h0);
+    while (ring_out_valid !== 1'b1 && ring_cycle < start + 100) next_ring();
+    transit = int'(ring_cycle - start);
+    if (transit != 2 * (HOP0 + NP) + int'(IS_TOP))
+      fail($sformatf("reset window: a passing frame took %0d ring cycles, the launch estimate assumes %0d",
+                     transit, 2 * (HOP0 + NP) + int'(IS_TOP)));
+    wait_ring(4);
+    if (pass_expect.size() != 0) fail("reset window: the passing frame did not leave the ring");
+    pass_expect.delete();
+    note($sformatf("reset window: a passing frame crossed %0d node(s) in %0d ring cycles", HOP0 + NP, transit));
+  endtask
+
+  // Run one reset case. The requests of the given kinds go to different nodes and are timed so
+  // that their nodes take them on one ring edge. The reset is asserted an offset of clk cycles
+  // from that edge.
+  task automatic window_case(input int kinds[$], input int low_cycles, input int offset);
+    ring_op_t ops[$];
+    ring_op_t op;
+    ring_resp_t resp[$];
+    ring_resp_t answer;
+    logic [127:0] value;
+    int unsigned launch;
+    int unsigned lead;
+    int unsigned start[$];
+    int reset_edge;
+    int pick;
+    bit sent[$];
+    bit wrong;
+    bit restore;
+    int errors_before;
+    int kind;
+    real after_ns;
+
+    lead = 0;
+    foreach (kinds[i]) begin
+      op = window_op(kinds[i]);
+      op.exp_status = -1;
+      op.apply = APPLY_NEVER;
+      if (launch_edge(op) > lead) lead = launch_edge(op);
+      ops.push_back(op);
+    end
+
+    // Pick a launch edge late enough for the first frame and for the reset ahead of it
+    launch = ring_cycle + 1 + ring_tx_q.size() + lead;
+    reset_edge = int'(clk_edge_at(ring_edge_ns(launch))) + offset;
+    while (reset_edge < int'(cycles_done) + 3) begin
+      launch++;
+      reset_edge = int'(clk_edge_at(ring_edge_ns(launch))) + offset;
+    end
+
+    // Send the frames in ring order, each one timed to its node
+    foreach (ops[i]) begin
+      start.push_back(launch - launch_edge(ops[i]));
+      sent.push_back(0);
+    end
+    foreach (ops[n]) begin
+      pick = -1;
+      foreach (ops[i]) if (!sent[i] && (pick < 0 || start[i] < start[pick])) pick = i;
+      sent[pick] = 1;
+      ring_align(start[pick]);
+      op = ops[pick];
+      ring_send(op, 1);
+      ops[pick] = op;
+      if (launch_edge(op) != launch) fail("bench: reset window frame not aligned to its launch");
+    end
+
+    // Pulse the reset and collect the answers
+    while (int'(cycles_done) + 1 < reset_edge) next_cycle();
+    core_reset(low_cycles, 1);
+    if (int'(reset_assert_cycle) != reset_edge) fail("bench: reset window reset not at its planned edge");
+    foreach (ops[i]) begin
+      ring_wait(ops[i].tag, answer);
+      resp.push_back(answer);
+    end
+
+    // Count the answers and apply done operations to the model
+    foreach (ops[i]) begin
+      kind = kinds[i];
+      after_ns = launch_after_reset_ns(ops[i]);
+      window_cases[kind]++;
+      if (after_ns > RESET_WINDOW_RINGS * RING_PERIOD_NS) window_after[kind]++;
+      if (after_ns <= READY_HOLD_CYCLES * period_ns) window_hold[kind]++;
+      if (resp[i].status == ST_DONE) begin
+        window_done[kind]++;
+        if (after_ns <= READY_HOLD_CYCLES * period_ns)
+          fail($sformatf("reset window: %s taken %0.1f ring cycles after the release, within the ready hold, was done",
+                         window_kind[kind], after_ns / RING_PERIOD_NS));
+        if (after_ns < window_first_done[kind]) window_first_done[kind] = after_ns;
+        if (ops[i].pipe < 0) root_op_model(ops[i], value);
+        else pipe_op_model(ops[i].pipe, ops[i], slot_now(cycle), value);
+      end else if (resp[i].status == ST_NOTREADY) begin
+        window_notready[kind]++;
+        if (after_ns > window_last_notready[kind]) window_last_notready[kind] = after_ns;
+        if (after_ns > RESET_WINDOW_RINGS * RING_PERIOD_NS)
+          fail($sformatf("reset window: %s launched %0.1f ring cycles after the release answered not ready",
+                         window_kind[kind], after_ns / RING_PERIOD_NS));
+      end else begin
+        fail($sformatf("reset window: %s answered with status %0d", window_kind[kind], resp[i].status));
+      end
+    end
+
+    // Check each kind's state, by descriptors or by a read once the window is over
+    wait_core_live();
+    foreach (ops[i]) begin
+      kind = kinds[i];
+      errors_before = errors;
+      case (kind)
+        WINDOW_DEFAULT: begin
+          push_desc(ops[i].pipe, next_handle_desc(ops[i].pipe, random_key(), 100, GREEN));
+          drain();
+        end
+        WINDOW_CLEAR: begin
+          foreach (window_keys[k])
+            push_desc(ops[i].pipe, next_handle_desc(ops[i].pipe, window_keys[k], 200, GREEN));
+          drain();
+        end
+        WINDOW_TOKEN: begin
+          wait_reset_window();
+          ring_simple(new_op(ops[i].pipe, 0, TGT_CTOKEN, probe_child));
+        end
+        default: begin
+          wait_reset_window();
+          ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
+        end
+      endcase
+      wrong = errors != errors_before;
+      restore = kind == WINDOW_CLEAR && (wrong || resp[i].status == ST_DONE);
+      if (wrong) begin
+        window_wrong[kind]++;
+        fail($sformatf("reset window: %s answered %s after a %0d-cycle reset %0d clk cycles before the launch (%0.1f ring cycles after the release) left a wrong state",
+                       window_kind[kind], resp[i].status == ST_DONE ? "done" : "not ready", low_cycles, -offset,
+                       launch_after_reset_ns(ops[i]) / RING_PERIOD_NS));
+      end
+
+      // Restore the entries that a clear removed
+      if (restore) begin
+        wait_reset_window();
+        window_entries(ops[i].pipe);
+      end
+    end
+  endtask
+
+  // Sweep short core resets across the launch of requests of some kinds, all in each case or
+  // one kind at a time
+  task automatic test_reset_window(input int kinds[$], input bit together);
+    int offsets[$];
+    int group[$];
+    window_kind = '{"port default write", "hash table clear", "child token write", "tick period write"};
+    window_pipe = '{IS_TOP ? 6 : 0, IS_TOP ? 3 : 0, IS_TOP ? 2 : 0, -1};
+    foreach (window_kind[i]) begin
+      window_cases[i] = 0;
+      window_done[i] = 0;
+      window_notready[i] = 0;
+      window_wrong[i] = 0;
+      window_after[i] = 0;
+      window_hold[i] = 0;
+      window_last_notready[i] = -1.0e9;
+      window_first_done[i] = 1.0e9;
+    end
+
+    // Set up entries for the clear and a probe bucket for the token write
+    foreach (kinds[i]) begin
+      if (kinds[i] == WINDOW_CLEAR) begin
+        window_keys[0] = key_for(1, 2);
+        window_keys[1] = key_for(1, 250);
+        window_entries(window_pipe[WINDOW_CLEAR]);
+      end
+      if (kinds[i] == WINDOW_TOKEN) setup_probe(window_pipe[WINDOW_TOKEN], probe_child);
+    end
+    check_ring_transit();
+
+    // Sweep the reset from the launch to past the window
+    // Steps are one clk cycle near the launch and two across the end of the window.
+    for (int round = 0; round < (together ? 1 : kinds.size()); round++) begin
+      group.delete();
+      if (together) group = kinds;
+      else group.push_back(kinds[round]);
+      for (int low = 1; low <= 8; low++) begin
+        offsets.delete();
+        for (int d = -2; d >= -44; d--) offsets.push_back(d);
+        for (int d = -48; d > -(low + 70); d -= 4) offsets.push_back(d);
+        for (int d = -(low + 70); d >= -(low + 100); d -= 2) offsets.push_back(d);
+        for (int d = -(low + 106); d >= -(low + 136); d -= 6) offsets.push_back(d);
+        foreach (offsets[i]) window_case(group, low, offsets[i]);
+        settle();
+        report_checked($sformatf("reset window: %0d resets of %0d cycle(s), %0d to %0d clk cycles before the launch",
+                                 offsets.size(), low, -offsets[0], -offsets[offsets.size() - 1]));
+      end
+    end
+
+    // Report each kind, which must have given both answers
+    foreach (kinds[n]) begin
+      int kind;
+      kind = kinds[n];
+      note($sformatf("reset window: %s, %0d cases, %0d done, %0d not ready, %0d wrong states",
+                     window_kind[kind], window_cases[kind], window_done[kind], window_notready[kind],
+                     window_wrong[kind]));
+      note($sformatf("reset window: %s, %0d taken within the ready hold, %0d launched after the window",
+                     window_kind[kind], window_hold[kind], window_after[kind]));
+      if (window_notready[kind] > 0 && window_done[kind] > 0)
+        note($sformatf("reset window: %s, last not ready launched %0.1f, first done %0.1f ring cycles after the release",
+                       window_kind[kind], window_last_notready[kind] / RING_PERIOD_NS,
+                       window_first_done[kind] / RING_PERIOD_NS));
+      if (window_notready[kind] == 0)
+        fail($sformatf("reset window: no %s was answered not ready", window_kind[kind]));
+      if (window_done[kind] == 0) fail($sformatf("reset window: no %s was done", window_kind[kind]));
+    end
+  endtask
