@@ -81,10 +81,13 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The top
-catches 28 of 30 and 19 of 20, the partition 29 of 30 and 18 of 20. Line and
+catches 28 of 30 and 19 of 20, the partition 29 of 30 and 17 of 20. Line and
 branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
-partition. These figures come from the runs ``build/signoff/*.function`` and
-``build/signoff/*.coverage`` of the commit that added the mutant tests.
+partition. These figures come from the runs ``build/signoff/lir_top.function``
+and ``build/signoff/lir_pipe.function`` of the commit that added the
+partition's ``reset_window`` run. The partition's control draw now includes
+the crossing's hold counter. Its ``hold_done`` inverted is caught only by
+``reset_window``.
 
 The survivors below were studied and none can be seen at the ports. Each was
 answered with the test named, which passes on the mutant.
@@ -117,6 +120,12 @@ pipe: ``done_status`` capture        The status depends only on fields held from
                                      acknowledge.
 pipe: stage clock gate enable at 1   Extra loads happen only in cycles whose
                                      contents the next stage ignores (power).
+pipe: ``hold_count[3]`` inverted     The inverted bit changes the order in which
+                                     the crossing's hold counter steps through its
+                                     values, but it reaches 63 on the same cycle
+                                     as the correct counter, so ready rises on
+                                     the same cycle. The tool found no proof
+                                     within its time limit.
 ==================================== =============================================
 
 The clock gates' test enable is held at 0 under ``[[inserted]]``, so mutants
