@@ -8,6 +8,10 @@ document, drive only the ports of the design. ``tb/lir_top_tb.sv`` tests
 lookup, both hashes and the meters in SystemVerilog, a ring master that checks
 every response by its tag, and the scenarios. Every result is checked against
 the scoreboard at its exact latency (13 cycles at the top, 11 at the partition).
+After a core reset, a node can answer not ready to a request that it launches
+within the window given in "The crossing" in the specification. The master
+waits out that window before any request that must be done, and a not ready
+answer to a request launched after it fails the run.
 The partition's ``vectors`` run also reads the reference model's scenarios from
 ``tests/cases`` and checks every result against the model's expected values.
 
@@ -50,6 +54,10 @@ top ``ring_stream``       second-review case S2: ten-word writes streamed with
 top ``refresh_round``     second-review case S1: policers configured after a full
                           refresh round find full buckets
 top ``wrap``              stamp wrap at a tick period of 16
+top ``reset_window``      R5 with the ready hold: core resets of 1 to 8 cycles
+                          swept across the launch of a port default write, a hash
+                          table clear and a tick period write, through the hold
+                          and past the end of the not-ready window
 pipe ``workload``         full rate, throughput and latency figures
 pipe ``vectors``          the reference model's four scenarios, 2,777 results
 pipe ``forward``          R1 at distances 1 to 5, with and without a tick between,
@@ -61,6 +69,9 @@ pipe ``ring``             pass-through while the node answers, bad requests,
                           wrong-size frames, every target, R7
 pipe ``lookup``           lookup cases; every child and parent bucket touched
                           after a core reset
+pipe ``reset_window``     the top's sweep at the partition, one kind at a time: a
+                          port default write, a hash table clear and a child token
+                          write
 ========================= =======================================================
 
 A four-state Icarus run (``make x-check``) checks that no control output of
@@ -70,10 +81,13 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The top
-catches 28 of 30 and 19 of 20, the partition 29 of 30 and 18 of 20. Line and
+catches 28 of 30 and 19 of 20, the partition 29 of 30 and 17 of 20. Line and
 branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
-partition. These figures come from the runs ``build/signoff/*.function`` and
-``build/signoff/*.coverage`` of the commit that added the mutant tests.
+partition. These figures come from the runs ``build/signoff/lir_top.function``
+and ``build/signoff/lir_pipe.function`` of the commit that added the
+partition's ``reset_window`` run. The partition's control draw now includes
+the crossing's hold counter. Its ``hold_done`` inverted is caught only by
+``reset_window``.
 
 The survivors below were studied and none can be seen at the ports. Each was
 answered with the test named, which passes on the mutant.
@@ -106,6 +120,12 @@ pipe: ``done_status`` capture        The status depends only on fields held from
                                      acknowledge.
 pipe: stage clock gate enable at 1   Extra loads happen only in cycles whose
                                      contents the next stage ignores (power).
+pipe: ``hold_count[3]`` inverted     The inverted bit changes the order in which
+                                     the crossing's hold counter steps through its
+                                     values, but it reaches 63 on the same cycle
+                                     as the correct counter, so ready rises on
+                                     the same cycle. The tool found no proof
+                                     within its time limit.
 ==================================== =============================================
 
 The clock gates' test enable is held at 0 under ``[[inserted]]``, so mutants
@@ -117,6 +137,17 @@ Known limits
 * The top's ``wrap`` run restarts its own time base at the response to the
   period write, which can be a few ticks off the design's. It only checks results
   that such an error cannot change.
+* The bench cannot see when a node takes a frame or raises its request. It
+  takes both as the ring edge on which the node has the whole frame, counting
+  two ring cycles for each node ahead (the ``reset_window`` run checks this with
+  a passing frame). The RTL raises the request one edge later, so a not ready
+  answer up to one ring cycle past the window would go unflagged. A request
+  taken within 64 ``clk`` cycles of the release must be answered not ready,
+  which assumes that the node decides on ready no later than that edge. This
+  bound ignores the reset's distribution registers and the synchronizer, so at
+  the top a hold cut from 64 to 48 cycles fails the run but one cut to 56
+  passes. The latest request answered not ready was taken 9.0 ring cycles after
+  the release at the top and 8.5 at the partition.
 * The every-bucket scenario runs only at the partition, because at the top it
   would cost about 10 s of ring traffic.
 * Lost low bits of the refill headroom subtract stay invisible, because the

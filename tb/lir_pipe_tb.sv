@@ -113,8 +113,7 @@ module lir_pipe_tb;
 
     // Fresh pipe for every scenario
     core_reset(4);
-    wait_core_live();
-    wait_cycles(4);
+    wait_reset_window();
     vector_ring(name, ring_lines);
 
     // Stimulus one line a cycle
@@ -315,9 +314,10 @@ module lir_pipe_tb;
   endtask
 
   task automatic run();
+    int kinds[$];
     bench_setup();
     fork
-      watchdog(600.0e3);
+      watchdog(test_name == "reset_window" ? 1.5e6 : 600.0e3);
     join_none
     tests_setup();
     power_up();
@@ -354,8 +354,12 @@ module lir_pipe_tb;
         test_lookup(0);
         readback_pipe(0, 40, 44);
         core_reset(3);
-        wait_core_live();
+        wait_reset_window();
         test_every_bucket(0);
+      end
+      "reset_window": begin
+        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_TOKEN};
+        test_reset_window(kinds, 0);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -108,7 +108,7 @@ module lir_top_tb;
     ring_simple(new_op(-1, 1, TGT_PERIOD, 0, 128'd16));
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
     core_reset(3);
-    wait_core_live();
+    wait_reset_window();
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
     note("root: tick period written below 16, read back, restored by a core reset");
   endtask
@@ -449,7 +449,7 @@ module lir_top_tb;
 
     // Exact time base again
     core_reset(3);
-    wait_core_live();
+    wait_reset_window();
     ring_simple(new_op(-1, 0, TGT_PERIOD, 0));
   endtask
 
@@ -472,6 +472,7 @@ module lir_top_tb;
     end
     drain();
     report_checked("reset state: first packets after a core reset find full buckets");
+    wait_reset_window();
     wait_tick_margin(700);
     for (int p = 0; p < 4; p++) ops.push_back(new_op(p, 0, TGT_CTOKEN, p));
     ring_batch(ops);
@@ -540,9 +541,10 @@ module lir_top_tb;
   endtask
 
   task automatic run();
+    int kinds[$];
     bench_setup();
     fork
-      watchdog(400.0e3);
+      watchdog(test_name == "reset_window" ? 1.5e6 : 400.0e3);
     join_none
     tests_setup();
     power_up();
@@ -601,6 +603,10 @@ module lir_top_tb;
       "ctrl_rate": test_ctrl_rate();
       "ring_stream": test_stream();
       "refresh_round": test_refresh_round();
+      "reset_window": begin
+        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_PERIOD};
+        test_reset_window(kinds, 1);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();
