@@ -70,8 +70,7 @@
       "+test=ctrl_rate",
       "+test=ring_stream",
       "+test=refresh_round",
-      "+test=wrap",
-      "+test=reset_window"
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,8 +61,7 @@
       "+test=wrap",
       "+test=resets",
       "+test=ring",
-      "+test=lookup",
-      "+test=reset_window"
+      "+test=lookup"
     ]
   },
   "spec": "doc/specification.rst",

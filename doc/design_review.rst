@@ -64,9 +64,8 @@ testbench (``pipe:NAME``), given by their ``+test=`` plusarg.
        ready. After core reset, ready stays low for 64 ``clk`` cycles, longer
        than the ring side's synchronizer, and then until the core has seen the
        request low. The response register is not cleared by core reset.
-     - top:reset_window (the first case, swept across the request's launch
-       for a pipe write, a clear and a root period write), top:core_reset,
-       pipe:resets
+     - top:core_reset (the first case swept across the request's launch for
+       a pipe write, a clear and a root period write), pipe:resets
    * - R6
      - A ring reset released in mid-frame makes a data word parse as a
        header, writing the prescaler or a table.

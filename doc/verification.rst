@@ -46,7 +46,10 @@ top ``ring_reset``        R4 and R6: ring reset while an operation waits and in
                           the middle of a frame
 top ``core_reset``        R5: core reset in mid-traffic and during an operation, a
                           one-cycle pulse, a descriptor and a request in the first
-                          cycle after
+                          cycle after; then core resets of 1 to 8 cycles swept
+                          across the launch of a port default write, a hash table
+                          clear and a tick period write, through the ready hold
+                          and past the end of the not-ready window
 top ``ctrl_rate``         control writes to every table at 5 of 7 slots; counters
                           bounded while traffic runs and exact after
 top ``ring_stream``       second-review case S2: ten-word writes streamed with
@@ -54,24 +57,20 @@ top ``ring_stream``       second-review case S2: ten-word writes streamed with
 top ``refresh_round``     second-review case S1: policers configured after a full
                           refresh round find full buckets
 top ``wrap``              stamp wrap at a tick period of 16
-top ``reset_window``      R5 with the ready hold: core resets of 1 to 8 cycles
-                          swept across the launch of a port default write, a hash
-                          table clear and a tick period write, through the hold
-                          and past the end of the not-ready window
 pipe ``workload``         full rate, throughput and latency figures
 pipe ``vectors``          the reference model's four scenarios, 2,777 results
 pipe ``forward``          R1 at distances 1 to 5, with and without a tick between,
                           child, parent and shared parent, packet and control
                           writers and control readers
 pipe ``wrap``             3,000 ticks idle past the clamp, a 4,196-tick wrap
-pipe ``resets``           reset cases at the partition
+pipe ``resets``           reset cases at the partition, with the top's sweep of
+                          short core resets run one kind at a time for a port
+                          default write, a hash table clear and a child token
+                          write
 pipe ``ring``             pass-through while the node answers, bad requests,
                           wrong-size frames, every target, R7
 pipe ``lookup``           lookup cases; every child and parent bucket touched
                           after a core reset
-pipe ``reset_window``     the top's sweep at the partition, one kind at a time: a
-                          port default write, a hash table clear and a child token
-                          write
 ========================= =======================================================
 
 A four-state Icarus run (``make x-check``) checks that no control output of
@@ -86,8 +85,8 @@ branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
 partition. These figures come from the runs ``build/signoff/lir_top.function``
 and ``build/signoff/lir_pipe.function`` of the commit that added the
 partition's ``reset_window`` run. The partition's control draw now includes
-the crossing's hold counter. Its ``hold_done`` inverted is caught only by
-``reset_window``.
+the crossing's hold counter. Its ``hold_done`` inverted is caught only by the
+sweep of short core resets in the ``resets`` run.
 
 The survivors below were studied and none can be seen at the ports. Each was
 answered with the test named, which passes on the mutant.
@@ -139,8 +138,8 @@ Known limits
   that such an error cannot change.
 * The bench cannot see when a node takes a frame or raises its request. It
   takes both as the ring edge on which the node has the whole frame, counting
-  two ring cycles for each node ahead (the ``reset_window`` run checks this with
-  a passing frame). The RTL raises the request one edge later, so a not ready
+  two ring cycles for each node ahead (the sweep of short core resets checks
+  this with a passing frame). The RTL raises the request one edge later, so a not ready
   answer up to one ring cycle past the window would go unflagged. A request
   taken within 64 ``clk`` cycles of the release must be answered not ready,
   which assumes that the node decides on ready no later than that edge. This

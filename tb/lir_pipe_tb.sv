@@ -317,7 +317,7 @@ module lir_pipe_tb;
     int kinds[$];
     bench_setup();
     fork
-      watchdog(test_name == "reset_window" ? 1.5e6 : 600.0e3);
+      watchdog(test_name == "resets" ? 2.1e6 : 600.0e3);
     join_none
     tests_setup();
     power_up();
@@ -342,6 +342,8 @@ module lir_pipe_tb;
         test_request_in_reset(0);
         test_ring_reset_frame(0);
         test_ring_reset_op(0);
+        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_TOKEN};
+        test_reset_window(kinds, 0);
       end
       "ring": begin
         std_setup(0, 0);
@@ -356,10 +358,6 @@ module lir_pipe_tb;
         core_reset(3);
         wait_reset_window();
         test_every_bucket(0);
-      end
-      "reset_window": begin
-        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_TOKEN};
-        test_reset_window(kinds, 0);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -544,7 +544,7 @@ module lir_top_tb;
     int kinds[$];
     bench_setup();
     fork
-      watchdog(test_name == "reset_window" ? 1.5e6 : 400.0e3);
+      watchdog(test_name == "core_reset" ? 1.9e6 : 400.0e3);
     join_none
     tests_setup();
     power_up();
@@ -590,6 +590,10 @@ module lir_top_tb;
         test_ring_reset_op(3);
       end
       "core_reset": begin
+        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_PERIOD};
+        test_reset_window(kinds, 1);
+        core_reset(3);
+        wait_reset_window();
         std_setup(0, 7);
         setup_probe(2, probe_child);
         test_core_reset_traffic(0, 7, 6);
@@ -603,10 +607,6 @@ module lir_top_tb;
       "ctrl_rate": test_ctrl_rate();
       "ring_stream": test_stream();
       "refresh_round": test_refresh_round();
-      "reset_window": begin
-        kinds = '{WINDOW_DEFAULT, WINDOW_CLEAR, WINDOW_PERIOD};
-        test_reset_window(kinds, 1);
-      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();

@@ -7,8 +7,8 @@ cd "$root"
 which=${1:?usage: tb/run.sh pipe|top [test ...]}
 shift
 case "$which" in
-  pipe) top=lir_pipe_tb; period=1.2; all=(workload vectors forward wrap resets ring lookup reset_window) ;;
-  top)  top=lir_top_tb;  period=1.2; all=(workload lookup forward reset_state ring_multi ring_reset core_reset ctrl_rate ring_stream refresh_round wrap reset_window) ;;
+  pipe) top=lir_pipe_tb; period=1.2; all=(workload vectors forward wrap resets ring lookup) ;;
+  top)  top=lir_top_tb;  period=1.2; all=(workload lookup forward reset_state ring_multi ring_reset core_reset ctrl_rate ring_stream refresh_round wrap) ;;
   *) echo "unknown bench $which" >&2; exit 2 ;;
 esac
 tests=("$@")
