@@ -729,7 +729,29 @@ report_clock_tree $out/reports/5_cts_clock.rpt
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+# Legalize. At the top a hold buffer can land over a partition, out of the legalizer's default
+# reach (run release-10: two of 1,355), so list what lies over one and search wider, as the ECO
+# does
+if {[catch {detailed_placement} message]} {
+  if {![string match *DPL-0036* $message]} { error $message }
+  set partitions [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getType] eq "BLOCK" && ![string match fake* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    foreach partition $partitions {
+      set area [$partition getBBox]
+      if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+        puts [format "Over a partition: %s (%s) at (%.3f, %.3f) um in %s" [$inst getName] [[$inst getMaster] getName] \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$partition getName]]
+      }
+    }
+  }
+  puts "detailed_placement: $message, legalized with a wide search"
+  detailed_placement -max_displacement {2500 500}
+}
 check_placement -verbose
 global_connect
 
