@@ -83,8 +83,8 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The top
 catches 28 of 30 and 19 of 20, the partition 29 of 30 and 17 of 20. Line and
 branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
 partition. These figures come from the runs ``build/signoff/lir_top.function``
-and ``build/signoff/lir_pipe.function`` of the commit that added the
-partition's ``reset_window`` run. The partition's control draw now includes
+and ``build/signoff/lir_pipe.function`` (``make function-lir_top`` and
+``make function-lir_pipe``) at commit eb8bb77. The partition's control draw now includes
 the crossing's hold counter. Its ``hold_done`` inverted is caught only by the
 sweep of short core resets in the ``resets`` run.
 
@@ -123,8 +123,11 @@ pipe: ``hold_count[3]`` inverted     The inverted bit changes the order in which
                                      the crossing's hold counter steps through its
                                      values, but it reaches 63 on the same cycle
                                      as the correct counter, so ready rises on
-                                     the same cycle. The tool found no proof
-                                     within its time limit.
+                                     the same cycle: with bit 3 read inverted,
+                                     the read value runs 8, 1, 10, 3 and so on
+                                     and reaches 63 after 63 steps, as the
+                                     correct count does. The tool found no
+                                     proof within its time limit.
 ==================================== =============================================
 
 The clock gates' test enable is held at 0 under ``[[inserted]]``, so mutants

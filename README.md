@@ -83,9 +83,13 @@ release 1.0 (commit 2f9ced5, run release-1) also passed.
 | scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-9 |
 | sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | release-9, in `make signoff` and with `--release` |
 
-The RTL is frozen at commit af97e9c (the full RTL of the partition and the
-top; the later commit b26458d changed only the design description). No
-report, review or failing test has called for an RTL change since.
+The RTL last changed at commit 7830393: after a core reset the ring crossing
+now holds its ready low for 64 `clk` cycles, so that a request raised on a
+ready value from before the reset is answered not ready and never runs after
+it (the specification, The crossing). Before that the RTL had been unchanged
+since commit af97e9c. The scripts in `flow/experiments/` are trials run on
+layouts built before that change, at commit 167008d; they are kept outside
+the build and CI with the records that name them.
 
 ## Using the repository
 
