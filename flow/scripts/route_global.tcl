@@ -112,7 +112,14 @@ for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {in
 }
 puts "repair_design: [sta::max_slew_violation_count] pins left over their slew limit"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# The hold repair legalizes first, with the same narrow search, so a wire buffer left over a
+# partition stops it too (run release-10: 23 of the 79 wire buffers); legalize wide and repeat
+for {set pass 1} {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {incr pass} {
+  if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_timing: $message" }
+  puts "repair_timing -hold pass $pass stopped on DPL-0036, legalized and repeated"
+  detailed_placement -max_displacement {2500 500}
+}
 detailed_placement -max_displacement {2500 500}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
