@@ -221,7 +221,11 @@ route's estimate and extraction on long M2 nets: after a complete repair there,
 repair can stop with DPL-0036 at the top, where a wire buffer lands over a
 partition out of reach of its own legalization. It then leaves slews annotated
 at the limit on the pins it has not reached, so the stage removes the
-annotations, legalizes with a wide search and repairs again.
+annotations, legalizes with a wide search and repairs again. The hold repairs
+of the clock tree and global route stages legalize with the same narrow search
+and can stop in the same way on a buffer over a partition. They too are
+followed by a wide search, and the global route stage then repairs hold again
+(run release-10).
 
 The partition's ECO routes every net but the clock trunk again in detail, with
 the trunk held, and then the whole layout with the trunk released. Kept wires made the detailed router pile up several hundred
@@ -276,7 +280,10 @@ pins of one trunk net lie within about 2 um, the windows of those pins, or of
 other trunk pins between them, still let the router join them below M5: four
 such pieces over 1 um were left (run pipe-trunk-6). Those nets lose their wires
 and are routed again with the rest of the trunk held and windows around their
-own pins only, the windows of two pins of one net cut 0.1 um apart. The trunk
+own pins only, the windows of two pins of one net cut 0.1 um apart. A spacing
+miss between one trunk net and the blockages alone does not stop either
+session, because the blockages go with the session and the last route judges
+the layout again (run release-10). The trunk
 is then held as special wiring, which the router takes as fixed, while every
 other net routes. The router does not judge every rule against held wiring: a
 route that ended there failed sign-off on 18 corner-to-corner spacing misses
