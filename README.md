@@ -34,17 +34,19 @@ the same final database as release-9's (run top-final-18). Release 1.3
 registers on upper-level nets and of uncovered subtrees, and its 100 ps
 spread guard (runs release-6 and release-7).
 
-**The flow on `main` has moved on from release 1.4 in the partition's
-detailed route.** The partition's clock trunk is routed alone behind
-blockages, its last stray nets routed again, held while every other net
-routes, and released for a clean-up route of the whole layout. In run
-pipe-final-16 that left no trunk piece over 1 um below M5 (21 in release-9),
-and the partition's sign-off in `make signoff` gave SIGNOFF PASS (29 checks),
-with setup +14.7 ps and hold +5.3 ps at the final stage. That build's top reached its final
-stage with setup +33.0 ps and hold +10.1 ps (run top-final-19), but its
-sign-off and the rest of `make signoff` had not finished when these figures
-were written, so the new flow is not yet signed off as a whole. Every other figure here is release
-1.4's.
+**`main` is not signed off.** Since release 1.4 the RTL has changed: the ring
+crossing now holds ready low for 64 `clk` cycles after a core reset (commit
+7830393), so that an operation answered not ready never runs after the reset.
+The top's `core_reset` and the partition's `resets` runs sweep short core
+resets across a request's launch and fail on the crossing before the change.
+The new build of both levels (run release-10) is not signed off. The
+partition's sign-off fails its die area goal, 13,827 um2 against 13,800,
+because synthesis of the new netlist gave 1.4% more cell area and the core two
+more rows. The top's final stage misses hold by 3.4 ps at FF on one ring input
+register (`u_root.u_node.in_data_reg[5]`). Release 1.4 remains the last
+signed-off release, and it does not have the fixed crossing. The partition's
+trunk rule passes in that build (longest piece below M5 0.960 um). Every figure
+in the table below is release 1.4's unless its row names another run.
 
 **Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
 with sign-off's `levels` check reading the partition's passing run on the GDS
