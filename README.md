@@ -48,7 +48,7 @@ signed-off release, and it does not have the fixed crossing. The partition's
 trunk rule passes in that build (longest piece below M5 0.960 um). Every figure
 in the table below is release 1.4's unless its row names another run.
 
-**Both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
+**In release 1.4 both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
 with sign-off's `levels` check reading the partition's passing run on the GDS
 inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
 that keeps clock trunk wiring on its permitted layers, at the partition, at the
