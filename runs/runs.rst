@@ -74,7 +74,7 @@ pipe-final-16     lir_pipe    sign-off      +14.7     0       +5.3 ff   0       
 top-final-19      lir_top     final         +33.0     0       +10.1 ff  0          --    on pipe-final-16, trunk 49, merged 66
 pipe-final-17     lir_pipe    sign-off      +1.7      0       +10.3 ff  0          0     ready hold (release-10), die 13,827 um2, FAIL
 top-final-20      lir_top     final         +38.0     0       -3.4 ff   0          0     on pipe-final-17 (release-10), hold miss
-top-trunk-6       lir_top     detail route  --        --      --        3          --    partition's trunk method: 7 pieces, then 0
+top-trunk-6       lir_top     detail route  --        --      --        3          --    partition's trunk method: 0 pieces, by hand
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

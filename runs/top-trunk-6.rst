@@ -40,18 +40,29 @@ recorded.
 The clean-up route stopped at 40% of its first pass on DRT-1231, a scan
 enable pin with no access point, as the partition's ECO route did in run
 pipe-final-16. The flow's clean-up phase in ``route_detail.tcl`` has no retry
-for it; the partition's ECO has one. So the top's trunk rule after a full
-sequence, its sign-off and its timing were not read, and the method is not in
-the top's flow.
+for it; the partition's ECO has one. By hand, as that retry does, a session
+destroyed the wires of the pin's net (``net9686``) in ``7_droute_held.odb`` and
+``route_clean.tcl`` ran again from the result, on 4 threads at the lowest
+priority. The top's layout rule check then read the detailed route's database::
+
+    Clean-up route: 0 violations in 2128 s
+    pass trunk: 3609 pieces off M6-M7 on 147 trunk nets, 0 longer than 1.0 um, longest 0.000 um
+    pass tracks: 5264 M6 shapes against 1112 tracks, 1765 M7 shapes against 2223 tracks; 0 shapes of 0 nets on reserved tracks
+    pass padding: 513 padded cells, 0 sides closer than one site to a cell with pins
+
+So the method clears the top's trunk rule at the detailed route. Its timing,
+the top's ECO after it (which does not hold the trunk) and sign-off were not
+run, and the method is not in the top's flow.
 
 ========================================= ===================== =====================
 top, trunk pieces over 1 um below M6      top-final-19          top-trunk-6
 ========================================= ===================== =====================
 after the trunk session                   --                    7, longest 1.426 um
 after the repair route                    --                    0
-after the full detailed route             49, longest 6.430 um  not reached
+after the full detailed route             49, longest 6.430 um  0
 ========================================= ===================== =====================
 
-Next: give the clean-up phase the ECO's DRT-1231 retry (destroy the named
-nets' wires and route again in a new session), then run the sequence at the
-top and judge its trunk rule, timing and sign-off.
+Next: give the clean-up phase the ECO's DRT-1231 retry, set the four
+settings in the top's flow, let the top's ECO hold the trunk as the
+partition's does, and judge the top's trunk rule, timing and sign-off in a
+whole build.
