@@ -90,8 +90,63 @@ and the routed wire came out faster than its estimate. The clock tree stage
 read wider spreads than release-9's (``clk`` 61.9 ps against 34.2 ps and
 ``ring_clk`` 73.5 ps against 53.2 ps at SS), inside its 100 ps guard.
 
-Not read yet. When this record was first written, the top's sign-off and the
-project's own checks of this build were still running under ``make signoff``.
-The partition's figures in ``runs/signoff.csv`` were renewed from this build by
-``signoff run signoff/lir_pipe.toml --record``, whose run ended with the die
-area goal as its only failure.
+Top sign-off, from ``make signoff``::
+
+    FAIL  slack        26 of 30 items passed, 809 s
+            fail hold/func/TT: -0.000183 ns (at least 0), ring_in_data[5] to u_root.u_node.in_data_reg[5]/D; 1 of 8200 endpoints miss, by 0.000183 ns in all
+            fail hold/func/FF: -0.00362 ns (at least 0), ring_in_data[5] to u_root.u_node.in_data_reg[5]/D; 1 of 8200 endpoints miss, by 0.00362 ns in all
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lir_pipe: build/signoff/lir_pipe/report.json says FAIL
+    FAIL  record       18 of 19 items passed, 0 s
+            fail synth_cells: 20590, recorded as 20143 (within 403)
+    SIGNOFF FAIL lir_top (not signed off): 27 passed; failed: slack, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The shift mode misses by the same figures on the same path. ``make signoff``
+ran from 20:44 to 22:07 UTC and ended ``19 passed, 6 failed``:
+
+=============================== ====== ==============================================================
+check                           result figures
+=============================== ====== ==============================================================
+partition sign-off              FAIL   die area 13,827 um2; record (cells, wire length)
+top sign-off                    FAIL   hold -3.62 ps at FF; levels; record (cells)
+IR, both levels and bad case    pass
+scan shift and bad case         pass
+four-state check                pass
+partition final bad case        pass
+flat timing                     FAIL   SS ``func`` setup +1.8 ps, hold +1.9 ps; FF hold -3.6 ps on the
+                                       same path in both modes; SS ``shift`` setup +629.0 ps
+flat timing bad case            pass
+skew through the hierarchy      pass   ``clk`` 86.1 ps at SS, 55.9 ps at FF; ``ring_clk`` 65.3 and
+                                       44.4 ps (release-9: 64.1, 48.0, 52.1, 36.7)
+utilization, channels, SLVT     pass   with their bad cases
+partition layout rules          pass   no trunk piece over 1 um below M5
+top layout rules                FAIL   53 trunk pieces over 1 um below M6, longest 4.454 um
+layout rules bad case           pass
+merged layout rules             FAIL   70 trunk pieces at the top, none in the copies
+merged layout rules bad case    FAIL   the case failed the check, but the expected line
+                                       ``30.018 um on M3 at (151.599, 116.191)  u_pipe5_clk`` was
+                                       not printed, because the case's piece is listed only while it
+                                       is among the five longest and the new top has longer ones
+=============================== ====== ==============================================================
+
+The merged bad case is a miss of the check's own expectation, not of the
+layout: it looks for its planted piece by a position that is printed only in
+the list of the five longest pieces. It stays failing until the expectation is
+made independent of the other pieces' lengths.
+
+Records. The partition's figures in ``runs/signoff.csv`` were renewed from this
+build by ``signoff run signoff/lir_pipe.toml --record``, whose run ended with the
+die area goal as its only failure. The top's figures were not renewed, so the
+top's ``record`` check still compares with release-9. The pending list gained a
+row for each of the two misses.
+
+Hold ECO trial. A second ECO round on a copy of the top's ``7_eco.odb``
+(``eco.tcl`` with ``ECO_FROM=7_eco``, ``ECO_STAGE=7_eco2`` and
+``ECO_ROUND=2``) found 5 endpoints under its 10 ps margin, inserted 3 hold
+buffers and changed 6 nets. Its route of the kept wires had not finished when
+this record was written, so its timing was not read and no such stage is in
+the flow.
+
+Not run: ``signoff run --release``, ``make handoff`` and ``make pictures`` on
+this build, since it is not a release. The pictures in ``runs/`` are still
+release-9's.
