@@ -151,11 +151,12 @@ check-%-lir_top:
 # Layout rules on the merged layout
 
 # The top's final database with the routed partition in place of the abstract of each copy.
-# The case's M3 piece is found by its position among the top's nets into partition clock pins.
+# The case's M3 piece is found by its length and its net, not by its position, which moves with
+# the partition's outline: the case places it from u_pipe5's corner.
 merged_inputs = TOP_CHECKPOINT=$(TOP_ROUTED) PIPE_CHECKPOINT=$(final_database_lir_pipe)
 merged_log = $(TOP_OUT)/checks/$(1).log
-merged_failures = "FAIL trunk:" "30.018 um on M3 at (151.599, 116.191)  u_pipe5_clk" "FAIL tracks:" \
-  "u_pipe5  MX 0 of 411 reserved M6 tracks on the top's" "FAIL padding:" \
+merged_failures = "FAIL trunk:" "30.018 um on M3 at (" ")  u_pipe5_clk" "FAIL tracks:" \
+  "u_pipe5  MX 0 of " " reserved M6 tracks on the top's" "FAIL padding:" \
   "1 of them against a cell of the other level"
 
 # Stop on a missing database

@@ -101,7 +101,7 @@ lir_pipe-final-bad: $(PIPE_OUT)/7_eco.odb
 TOP_THREADS := 14
 TOP_FINAL := $(TOP_OUT)/final
 TOP_STAGES := $(TOP_OUT)/5_cts.odb $(TOP_OUT)/6_groute.odb $(TOP_OUT)/7_droute.odb $(TOP_OUT)/7_eco.odb \
-  $(TOP_FINAL)/lir_top.odb
+  $(TOP_OUT)/7_eco2.odb $(TOP_FINAL)/lir_top.odb
 $(TOP_STAGES): FLOW_THREADS := $(TOP_THREADS)
 
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb $(call stamp,$(TOP_OUT)/stamps/5_cts,flow/scripts/cts.tcl)
@@ -125,9 +125,19 @@ $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
 	$(call flow_stage,lir_top,$(TOP_OUT),eco_wires,7_eco_wires,CORNERS="ss tt ff")
 	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco_route,CORNERS="ss tt ff")
 
+# Second ECO round on the first round's routed and extracted result: hold repair on the nets that
+# the first round estimated before its route. The first round repaired hold to its margin on
+# estimated wires and a ring input register still read -8.7 ps at FF once routed (run
+# release-10). A round that finds nothing to change keeps the routed database.
+$(TOP_OUT)/7_eco2.odb: $(TOP_OUT)/7_eco.odb \
+    $(call stamp,$(TOP_OUT)/stamps/7_eco2,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_trunk.tcl \
+      scripts/checks/layout_rules_common.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco2,CORNERS="ss tt ff" ECO_FROM=7_eco ECO_STAGE=7_eco2 ECO_ROUND=2)
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco2_route,CORNERS="ss tt ff" ECO_FROM=7_eco ECO_STAGE=7_eco2)
+
 # Fill and final checks
-$(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_eco.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)
-	$(call flow_stage,lir_top,$(TOP_OUT),finish,8_final)
+$(TOP_FINAL)/lir_top.odb: $(TOP_OUT)/7_eco2.odb $(call stamp,$(TOP_OUT)/stamps/8_final,flow/scripts/finish.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),finish,8_final,CHECKPOINT=$(TOP_OUT)/7_eco2.odb)
 
 $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.v $(TOP_FINAL)/lir_top.lyt: $(TOP_FINAL)/lir_top.odb
 
@@ -147,11 +157,12 @@ $(TOP_FINAL)/lir_top.gds: $(TOP_FINAL)/lir_top.def $(TOP_FINAL)/lir_top.lyt $(PI
 	  tail -n 30 $(CURDIR)/$(TOP_OUT)/logs/9_gds.log; echo "== lir_top: 9_gds FAILED, log $(TOP_OUT)/logs/9_gds.log"; exit 1; \
 	fi
 
-.PHONY: lir_top-cts lir_top-groute lir_top-droute lir_top-eco lir_top-final lir_top-gds lir_top-signoff
+.PHONY: lir_top-cts lir_top-groute lir_top-droute lir_top-eco lir_top-eco2 lir_top-final lir_top-gds lir_top-signoff
 lir_top-cts: $(TOP_OUT)/5_cts.odb
 lir_top-groute: $(TOP_OUT)/6_groute.odb
 lir_top-droute: $(TOP_OUT)/7_droute.odb
 lir_top-eco: $(TOP_OUT)/7_eco.odb
+lir_top-eco2: $(TOP_OUT)/7_eco2.odb
 lir_top-final: $(TOP_FINAL)/lir_top.odb
 lir_top-gds: $(TOP_FINAL)/lir_top.gds
 

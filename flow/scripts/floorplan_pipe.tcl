@@ -43,7 +43,11 @@ if {$core_width < $min_width || $core_height < $min_height} {
   puts [format "Macros set the core: utilization %.1f%% instead of %.1f%%" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization}]]
 }
-set rows [expr {int(ceil($core_height / $row_height))}]
+# Take the whole number of rows whose utilization comes nearest the target, not the next one up:
+# rounding up always lands under the target, by up to a row's area, and the die grows by a row
+# that the target does not ask for (run release-10: 382 rows at 55.9% against 381 at 56.0%)
+set rows [expr {int(round($core_height / $row_height))}]
+if {$rows * $row_height < $min_height} { set rows [expr {int(ceil($min_height / $row_height))}] }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
