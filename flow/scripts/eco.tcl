@@ -79,18 +79,24 @@ if {$eco_reroute eq "changed"} {
 #
 # Leave a tenth of each slew limit for the detailed route that follows: a net repaired to the
 # limit came out at 0.3231 ns after the partition's full reroute (run pipe-final-2).
+#
+# A second round repairs hold only. Slew and setup repair there work on estimates of the nets
+# that they visit, and gave the load of a long kept wire a larger input, which took a scan output
+# from +6.3 ps to -7.1 ps of setup after the route (run top-final-9).
 set slew_margin 10
-for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {incr pass} {
-  if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_design: $message" }
-  puts "repair_design pass $pass stopped on DPL-0036, legalized and repeated"
-  sta::remove_delay_slew_annotations
-  detailed_placement -max_displacement {2500 500}
+if {$round == 1} {
+  for {set pass 1} {[catch {repair_design -slew_margin $slew_margin} message]} {incr pass} {
+    if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_design: $message" }
+    puts "repair_design pass $pass stopped on DPL-0036, legalized and repeated"
+    sta::remove_delay_slew_annotations
+    detailed_placement -max_displacement {2500 500}
+  }
+  step_done repair_design
 }
-step_done repair_design
 
 # Repair setup where the level asks for it, then hold with the level's margin, without giving
 # up setup beyond the level's guard
-if {$eco_repair_setup} {
+if {$eco_repair_setup && $round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin
   step_done repair_setup
 }
