@@ -14,8 +14,12 @@ plan's first outline does, so 56% gives a core of 13,196 um2. The macro rows set
 its width: two hash tables of 16.72 um, the 15 um channel between them and the
 five north-edge macros with their gaps need 128.9 um. The core is therefore
 128.9 x 102.6 um and the partition 131.1 x 105.0 um (run pipe-place-2), about
-26 um wider than tall. The die height is rounded up so that the reserved
-tracks line up in MX (below).
+26 um wider than tall. The core takes the whole number of rows whose
+utilization comes nearest the target. Rounding up instead always lands below
+56%, by up to a row: the netlist with the ring crossing's ready hold
+(2,888.2 um2 of cells) took 382 rows at 55.9% and a die of 13,827 um2, over the
+13,800 um2 goal, where 381 rows give 56.0% (run release-10). The die height is
+then rounded up so that the reserved tracks line up in MX (below).
 
 Every pin of ``lir_pipe`` is on its local south edge, which faces the spine of
 the top in both rows. Descriptor pins fill the west half of that edge in bit
@@ -209,6 +213,9 @@ stage      what it does
            width for kept wires still over their slew limit once extracted;
            then a new detailed route, in the partition with the trunk held
            and a clean-up route after it
+7_eco2     top only: a second routed ECO round, hold repair alone (10 ps)
+           on the first round's extracted wires, then a detailed route of
+           the changed nets; with nothing to change it keeps the database
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -252,10 +259,14 @@ default width and no spacing, with warnings only, so no net was routed wider;
 the session now checks the rule once it is made. The rule doubles M2 and M3
 only: doubled on M4 and M5 as well, the wide wires broke the rectangle-only rule
 at their vias, and the ECO route still had 158 violations after 16 passes (run
-top-final-10, stopped). A second round of repair on
+top-final-10, stopped). A second round of slew and setup repair on
 the routed database was tried and left out: its estimates gave the load of one
 such wire a larger input, and the route took that scan output from +6.3 ps to
--7.1 ps (run top-final-9). The router still revisits every net in its first
+-7.1 ps (run top-final-9). The first round's hold repair, too, sees the nets
+that it changes only as estimates: after repair to a 10 ps margin, the routed
+ECO read a hold WNS of -8.7 ps at FF, and sign-off found one ring input
+register 3.6 ps short (run release-10). The top therefore runs a second round that repairs hold alone, on
+the first round's extracted wires, and routes the nets that it changes. The router still revisits every net in its first
 pass. A pin without an access point (DRT-1231) on a net that the ECO did not
 touch stops the route session; the session then destroys that net's wires and
 a new session routes again, at most three times. Each level's ECO writes its

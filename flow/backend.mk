@@ -127,8 +127,9 @@ $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
 
 # Second ECO round on the first round's routed and extracted result: hold repair on the nets that
 # the first round estimated before its route. The first round repaired hold to its margin on
-# estimated wires and a ring input register still read -8.7 ps at FF once routed (run
-# release-10). A round that finds nothing to change keeps the routed database.
+# estimated wires, and the routed result still read -8.7 ps of hold at FF, one ring input register
+# 3.6 ps short at sign-off (run release-10). A round that finds nothing to change keeps the
+# routed database.
 $(TOP_OUT)/7_eco2.odb: $(TOP_OUT)/7_eco.odb \
     $(call stamp,$(TOP_OUT)/stamps/7_eco2,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_trunk.tcl \
       scripts/checks/layout_rules_common.tcl)
