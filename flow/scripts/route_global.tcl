@@ -114,11 +114,19 @@ puts "repair_design: [sta::max_slew_violation_count] pins left over their slew l
 repair_timing -setup -setup_margin $setup_margin
 
 # The hold repair legalizes first, with the same narrow search, so a wire buffer left over a
-# partition stops it too (run release-10: 23 of the 79 wire buffers); legalize wide and repeat
+# partition stops it too (run release-10: 23 of the 79 wire buffers); legalize wide and repeat.
+# Each pass can also leave one of its own new buffers over a partition at its last
+# legalization, after its repair (run top-final-21: hold11351, hold11424 and hold11532 in three
+# passes, the third at +3.6 ps of hold before it): after the fifth such pass the wide search
+# legalizes it and the stage goes on, and the placement check below judges the result.
 for {set pass 1} {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {incr pass} {
-  if {![string match *DPL-0036* $message] || $pass == 3} { error "repair_timing: $message" }
-  puts "repair_timing -hold pass $pass stopped on DPL-0036, legalized and repeated"
+  if {![string match *DPL-0036* $message]} { error "repair_timing: $message" }
   detailed_placement -max_displacement {2500 500}
+  if {$pass == 5} {
+    puts "repair_timing -hold pass $pass stopped on DPL-0036 at its last legalization, legalized wide"
+    break
+  }
+  puts "repair_timing -hold pass $pass stopped on DPL-0036, legalized and repeated"
 }
 detailed_placement -max_displacement {2500 500}
 check_placement -verbose
