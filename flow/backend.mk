@@ -131,9 +131,9 @@ $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_droute.odb \
 # 3.6 ps short at sign-off (run release-10). A round that finds nothing to change keeps the
 # routed database.
 $(TOP_OUT)/7_eco2.odb: $(TOP_OUT)/7_eco.odb \
-    $(call stamp,$(TOP_OUT)/stamps/7_eco2,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_trunk.tcl \
-      scripts/checks/layout_rules_common.tcl)
-	$(call flow_stage,lir_top,$(TOP_OUT),eco,7_eco2,CORNERS="ss tt ff" ECO_FROM=7_eco ECO_STAGE=7_eco2 ECO_ROUND=2)
+    $(call stamp,$(TOP_OUT)/stamps/7_eco2,flow/scripts/eco_hold.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+      flow/scripts/clock_trunk.tcl scripts/checks/layout_rules_common.tcl)
+	$(call flow_stage,lir_top,$(TOP_OUT),eco_hold,7_eco2,CORNERS="ss tt ff" ECO_FROM=7_eco ECO_STAGE=7_eco2 ECO_ROUND=2)
 	$(call flow_stage,lir_top,$(TOP_OUT),eco_route,7_eco2_route,CORNERS="ss tt ff" ECO_FROM=7_eco ECO_STAGE=7_eco2)
 
 # Fill and final checks
