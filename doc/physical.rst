@@ -18,7 +18,8 @@ five north-edge macros with their gaps need 128.9 um. The core is therefore
 utilization comes nearest the target. Rounding up instead always lands below
 56%, by up to a row: the netlist with the ring crossing's ready hold
 (2,888.2 um2 of cells) took 382 rows at 55.9% and a die of 13,827 um2, over the
-13,800 um2 goal, where 381 rows give 56.0% (run release-10). The die height is
+13,800 um2 goal (run release-10); 381 rows give 56.03% and a die of
+131.058 x 105.248 um, 13,794 um2 (run release-11). The die height is
 then rounded up so that the reserved tracks line up in MX (below).
 
 Every pin of ``lir_pipe`` is on its local south edge, which faces the spine of
@@ -202,7 +203,8 @@ stage      what it does
 7_droute   detailed route, which must end with no violation. In the
            partition, the clock trunk is routed first and alone, with the
            layers below M5 blocked outside windows around its pins, then its
-           nets that left M5 and M6 again, then every other net with the trunk
+           nets that left M5 and M6 again, in up to three sessions (run
+           pipe-trunk-7), then every other net with the trunk
            held, and last the whole layout with the trunk released. The top
            routes every net at once
 7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
@@ -214,8 +216,10 @@ stage      what it does
            then a new detailed route, in the partition with the trunk held
            and a clean-up route after it
 7_eco2     top only: a second routed ECO round, hold repair alone (10 ps)
-           on the first round's extracted wires, then a detailed route of
-           the changed nets; with nothing to change it keeps the database
+           on the first round's extracted wires, with the double-width
+           rules taken off every net during the repair and given back
+           after, then a detailed route of the changed nets; with nothing
+           to change it keeps the database
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS
@@ -266,7 +270,14 @@ such wire a larger input, and the route took that scan output from +6.3 ps to
 that it changes only as estimates: after repair to a 10 ps margin, the routed
 ECO read a hold WNS of -8.7 ps at FF, and sign-off found one ring input
 register 3.6 ps short (run release-10). The top therefore runs a second round that repairs hold alone, on
-the first round's extracted wires, and routes the nets that it changes. The router still revisits every net in its first
+the first round's extracted wires, and routes the nets that it changes. In run
+release-11 the first round again left 11 endpoints short once routed (-10.0 ps
+at FF), and the second round inserted 10 hold buffers to +10.0 ps. Its
+``repair_timing`` stopped on ODB-0445 at the first hold buffer on a net with
+the first round's double-width rule, so the round's session
+(``flow/scripts/eco_hold.tcl``) takes the rules off around each repair. The
+route of that round had not finished when this was written: no top of this
+flow has yet been timed after it. The router still revisits every net in its first
 pass. A pin without an access point (DRT-1231) on a net that the ECO did not
 touch stops the route session; the session then destroys that net's wires and
 a new session routes again, at most three times. Each level's ECO writes its

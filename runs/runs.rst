@@ -75,6 +75,9 @@ top-final-19      lir_top     final         +33.0     0       +10.1 ff  0       
 pipe-final-17     lir_pipe    sign-off      +1.7      0       +10.3 ff  0          0     ready hold (release-10), die 13,827 um2, FAIL
 top-final-20      lir_top     final         +38.0     0       -3.4 ff   0          0     on pipe-final-17 (release-10), hold miss
 top-trunk-6       lir_top     detail route  --        --      --        3          --    partition's trunk method: 0 pieces, by hand
+pipe-final-18     lir_pipe    sign-off      +1.7      0       +13.6 ff  0          0     release-11, die 13,794 um2, PASS, trunk 2 pieces
+pipe-trunk-7      lir_pipe    trunk route   --        --      --        --         0     second repair session on a copy: 2 pieces to 1
+top-final-21      lir_top     ECO           +60.7     0       -10.0 ff  0          --    release-11, round 1; round 2 route not finished
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -19,44 +19,47 @@ H-tree on M6 and M7 red (`runs/lir_top_final.png` in full,
 
 ## Status
 
-**Release 1.4 is commit 1fddcbd.** One uninterrupted `make signoff` from a
-fresh clone with an empty build folder built the partition, its views, and the
-top on exactly those views, ran sign-off at both levels and the project's own
-checks; `signoff run --release` then passed at both levels, and `make
-handoff` and `make handoff-interfaces` passed on the same build (run
-release-9). Release 1.4 makes the partition's routed ECO repeat. It used to
-take the SRAM inputs that get a hold buffer in an order set by memory
-addresses, so builds from equal inputs routed the ECO differently (run
-eco-det-1). Now the partition's ECO wrote the same database byte for byte in
-three sessions, and a second build of the top on release-9's partition wrote
-the same final database as release-9's (run top-final-18). Release 1.3
-(commit 07a374f, run release-8) brought the clock tree stage's handling of
-registers on upper-level nets and of uncovered subtrees, and its 100 ps
-spread guard (runs release-6 and release-7).
+**Release 1.4 is commit 1fddcbd**, the last signed-off release. One
+uninterrupted `make signoff` from a fresh clone with an empty build folder
+built the partition, its views, and the top on exactly those views, ran
+sign-off at both levels and the project's own checks; `signoff run --release`
+then passed at both levels, and `make handoff` and `make handoff-interfaces`
+passed on the same build (run release-9). It does not have the ring crossing's
+fix below.
 
 **`main` is not signed off.** Since release 1.4 the RTL has changed: the ring
-crossing now holds ready low for 64 `clk` cycles after a core reset (commit
-7830393), so that an operation answered not ready never runs after the reset.
-The top's `core_reset` and the partition's `resets` runs sweep short core
-resets across a request's launch and fail on the crossing before the change.
-The new build of both levels (run release-10) is not signed off. The
-partition's sign-off fails its die area goal, 13,827 um2 against 13,800,
-because synthesis of the new netlist gave 1.4% more cell area and the core two
-more rows. The top's final stage misses hold by 3.4 ps at FF on one ring input
-register (`u_root.u_node.in_data_reg[5]`). Release 1.4 remains the last
-signed-off release, and it does not have the fixed crossing. The partition's
-trunk rule passes in that build (longest piece below M5 0.960 um). Every figure
-in the table below is release 1.4's unless its row names another run.
+crossing now holds ready low for 64 `clk` cycles after a core reset, then
+until it has seen the request low (commit 7830393), so that an operation
+answered not ready never runs after the reset (the specification, The
+crossing). The top's `core_reset` and the partition's `resets` runs sweep
+short core resets across a request's launch and fail on the crossing before
+the change. Two builds of that RTL have run:
 
-**In release 1.4 both levels are SIGNOFF PASS**, in `make signoff` and in the release runs,
-with sign-off's `levels` check reading the partition's passing run on the GDS
-inside the top. Of the project's own checks, 22 pass and 3 fail: the rule
-that keeps clock trunk wiring on its permitted layers, at the partition, at the
-top and on the merged layout. It stays open in `signoff/pending` after ten
-attempts. Every figure below comes from run release-9 at commit 1fddcbd unless
-its row names another run; records are in `runs/`. Release 1.3 (commit 07a374f, run release-8), release 1.2 (commit
-b27a38f, run release-5), release 1.1 (commit 5df2231, run release-3) and
-release 1.0 (commit 2f9ced5, run release-1) also passed.
+- Run release-10 missed the partition's die area goal (13,827 um2 against at
+  most 13,800) and one top hold path (-3.62 ps at FF).
+- Run release-11 took the partition's core at the row count nearest the 56%
+  utilization target (381 rows, 56.03%, 13,794 um2). **The partition is
+  SIGNOFF PASS** (29 checks, in the check runner and with `--release`). Of its
+  own checks, all pass but the trunk rule: 2 pieces over 1 um below M5, longest
+  1.180 um (run pipe-trunk-7 traces them; the flow now runs up to three trunk
+  repair sessions, not yet in a build). **The top is not finished.** Its build
+  stopped three times on flow faults, each fixed and committed, and the first
+  routed ECO round again left hold short once routed (-10.0 ps at FF on 11
+  endpoints). The flow now runs a second ECO round at the top that repairs
+  hold alone on the first round's extracted wires; it inserted 10 hold buffers,
+  and its route had not finished at commit 6247318's records. So the top of
+  this flow has no timing after that round, no sign-off and no own checks, and
+  the hold row in `signoff/pending` stays.
+
+Every figure in the table below is release 1.4's unless its row names another
+run; records are in `runs/`. **In release 1.4 both levels are SIGNOFF PASS**, in
+`make signoff` and in the release runs, with sign-off's `levels` check reading
+the partition's passing run on the GDS inside the top. Of the project's own
+checks, 22 pass and 3 fail: the rule that keeps clock trunk wiring on its
+permitted layers, at the partition, at the top and on the merged layout.
+Release 1.3 (commit 07a374f, run release-8), release 1.2 (commit b27a38f, run
+release-5), release 1.1 (commit 5df2231, run release-3) and release 1.0
+(commit 2f9ced5, run release-1) also passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,22 +71,22 @@ release 1.0 (commit 2f9ced5, run release-1) also passed.
 | coverage, lines and branches | 90% | top 99.7% and 99.2%, partition 99.6% and 99.5% | release-9 sign-off |
 | cells, partition | about 22,000 with 7 macros (ceiling 44,000) | 21,283 at synthesis | release-9 |
 | cells, top's own | about 15,000 (ceiling 30,000) | 20,143 at synthesis | release-9 |
-| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um) | release-9 |
+| die area | partition at most 13,800 um2, top at most 162,000 um2 | 13,760 um2 (131.1 x 105.0 um), 161,821 um2 (568.9 x 284.4 um); release-11 partition 13,794 um2 (131.1 x 105.2 um) | release-9; release-11 |
 | setup at SS | slack 0 or better at sign-off | partition +11.9 ps, top +47.0 ps (scan outputs) | release-9 sign-off |
 | hold at SS, TT and FF | slack 0 or better | partition +5.2 ps, top +9.9 ps, both at FF | release-9 sign-off |
 | slew | at most 0.32 ns at every corner | partition worst 0.277 ns, top worst 0.296 ns, at SS | release-9 sign-off |
 | clock slew and port skew | at most 60 ps at TT; port registers within 60 ps | partition 34.9 ps and 10.6 ps; top 30.9 ps and 30.2 ps (`clk` 16.9 ps, 46.9 ps in release-3) | release-9 sign-off |
 | SLVT share | at most 25% of cells | partition 3.90% of 26,454 cells, top 1.00% of 25,686 | `make check-slvt-lir_*`, release-9 |
-| partition utilization at start | 56%, padding excluded | 55.88% | `make check-utilization-lir_pipe`, release-9 |
+| partition utilization at start | 56%, padding excluded | 55.88%; release-11 56.03% | `make check-utilization-lir_pipe`, release-9 and release-11 |
 | plain channels | at most 12 um | 10.638 um, 14 channels | `make check-utilization-lir_top`, release-9 |
 | skew through the hierarchy | 100 ps per domain, at SS and FF | `clk` 64.1 ps at SS and 48.0 ps at FF; `ring_clk` 52.1 and 36.7 ps | `make check-skew`, release-9 |
 | flat timing, both corners and modes | slack 0 or better | `func` SS setup +11.9 ps, FF hold +5.2 ps; `shift` SS setup +646.8 ps, FF hold +5.2 ps | `make check-flat-timing`, release-9 |
-| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | partition no piece over 1 um below M5, longest 0.990 um (pipe-final-16) and 0.960 um (release-10); **top 53 below M6, longest 4.5 um; merged layout 70, none in the copies** (release-10; top-final-19: 49 and 66; release-9: 42 and 227) | `make check-layout-rules-*` |
+| clock wiring above the last buffer level | M5 and M6 in the partition, M6 and M7 at the top | partition no piece over 1 um below M5, longest 0.990 um (pipe-final-16) and 0.960 um (release-10), **2 pieces over 1 um, longest 1.180 um (release-11)**; **top 53 below M6, longest 4.5 um; merged layout 70, none in the copies** (release-10; top-final-19: 49 and 66; release-9: 42 and 227) | `make check-layout-rules-*` |
 | reserved M6 and M7 tracks | free of signal and clock wiring | none on a reserved track at either level and on the merged layout | release-9 |
 | padding beside clock gates and cells of six or more signal pins | one site | kept beside all 466 padded cells of the partition, 477 of the top and 4,205 on the merged layout | release-9 |
 | static IR drop | 1% partition, 2% top | sign-off: partition 0.576% VDD and 0.587% VSS at 39.4 mW; top 1.525% VDD and 1.214% VSS with the copies. Own checks: partition 0.617% and 0.534% at its pins, top 0.207% and 0.220% at its bumps | release-9 sign-off; `make lir_*-ir`, release-9 |
 | scan | full scan, chains of at most about 1,000 per domain | shift simulation passes on all 6 partition chains and all 54 top chains, longest 724 | `make scan-shift`, release-9 |
-| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)** | release-9, in `make signoff` and with `--release` |
+| sign-off | SIGNOFF PASS at both levels | **partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks)**; release-11 partition SIGNOFF PASS (29), top not finished | release-9, in `make signoff` and with `--release`; release-11 |
 
 The RTL last changed at commit 7830393: after a core reset the ring crossing
 now holds its ready low for 64 `clk` cycles, so that a request raised on a
@@ -109,7 +112,7 @@ It runs the model's unit tests, the four-state check, sign-off's `lock`,
 flow through global placement with its stage checks, the floorplan and scan
 check and the failing cases that each of these checks must reject, and
 `signoff run --early` at both levels. It prints one line per check and ends
-with `N passed, N failed`. At commit a3c663d (the ring crossing's ready hold, with the records of run release-10) it gave 12 passed, 0 failed.
+with `N passed, N failed`. At commit 669ad61 (the partition floorplan's row rule) it gave 12 passed, 0 failed.
 
 Other targets:
 
@@ -148,7 +151,9 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Run release-10, the build with the ring crossing's ready hold, is not signed off: the partition's die area is 13,827 um2 against at most 13,800, and one top hold path misses by 3.62 ps at FF (both in `signoff/pending`). Flat timing fails on the same hold path. The top's figures in `runs/signoff.csv` are still release-9's, so the top's `record` check fails until a build is recorded. The failing case of the merged layout check (`make check-layout-rules-merged-bad`) failed the check as it must, but its expected line, which names the planted piece by a position that is printed only among the five longest pieces, was not printed on that layout, so the target fails.
+- Run release-11, the build with the ring crossing's ready hold, is not finished: the partition is SIGNOFF PASS, but the top's second ECO round was still routing when its records were written, so the top has no sign-off, no flat timing, skew or merged layout check, and its record rows in `runs/signoff.csv` are still release-9's (the top's `record` check failed on synthesized cells in run release-10). The hold row in `signoff/pending` stays until a top of this flow is signed off. The failing case of the merged layout check now expects the planted piece by its length and net, not by its position, which moved with the partition's outline (run release-10 printed no line at the old position); that expectation has not yet run on a layout.
+- The partition's trunk rule fails in run release-11 (2 pieces over 1 um below M5, longest 1.180 um, against none over 1 um in release-10). A second repair session removes the longer one on a copy (run pipe-trunk-7); the other, 1.024 um of M4, joins a clock buffer's output to the dummy load 13 nm beside it inside one pin window, and a further session with the same windows would give it again. The flow's up to three repair sessions are not yet in a build.
+- The top's ECO route has a new path for violations on double-width nets alone (drop their rule and route them again), written after a route that kept three Rect Only misses to its 20th pass and was stopped there; run again, that route ended clean, so the path has not run (run release-11).
 - Clock trunk wiring below the permitted layers, at the top: 49 pieces over 1 um below M6 (longest 6.4 um) and 66 on the merged layout, none in the copies, in run top-final-19; release-9 read 42 (longest 3.4 um) and 227. The partition's rule passes since run pipe-final-16: its trunk is routed first and alone with the layers below M5 blocked outside windows around its pins, the nets that still left M5 and M6 (four, each joining two pins of one net within 2 um) are routed again with windows around their own pins only (run pipe-trunk-6), the trunk is held while every other net routes, and a last route judges the whole layout with the trunk released, which the router's blindness to corner spacing against held wiring calls for (run pipe-final-5). The trunk nets lose their double spacing for that last route, since with it the router did not clear 608 violations (run pipe-trunk-5); neither the specification nor the plan asks for that spacing. The top keeps one detailed route of every net: held, its trunk left a short over another net's pin (run top-final-7), and its whole-core blockage needs about 29 GB. The partition's whole sequence on a copy of the top's global route of run release-10 took the top's trunk from 7 stray nets after the trunk session to none after the repair route, and the route of every other net with the trunk held ended with no violation, and after its clean-up route, which stopped once on DRT-1231 (a pin with no access point) and was run again by hand as the ECO's retry does, the top's trunk rule passed with no piece over 1 um; that was at the detailed route, and the method's timing, ECO and sign-off were not run, nor is it in the top's flow (run top-trunk-6). Before that, release-9 read 21 pieces in the partition (longest 2.8 um), and release-8 17, 58 and 211. In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). The earlier attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What was left in the partition then looked like pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); in the partition the clean-up route now repairs what the held trunk leaves. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
 - Runs did not always repeat on equal inputs: the partition's routed ECO differed in releases 4, 6, 7 and 8 from releases 3 and 5 on byte-identical routed databases (setup +10.8 to +16.5 ps at the final stage), and the top, built on the partition's timing models, differed with it. The cause was the order of the ECO's SRAM hold buffers, taken from the timer's object handles, which are memory addresses, so the buffers' names and creation order changed from session to session (run eco-det-1). Since commit 1fddcbd the ECO takes the pins by name: two ECO sessions on 7 threads and release-9's on the flow's 14 wrote the same database byte for byte. A second build of the top from its floorplan on release-9's partition (run top-final-18) wrote the same final database and netlist byte for byte, and a GDS that differs only in the time stamps of its library and structure headers. A second build of the partition from an empty folder was not run, but its databases up to the detailed route were byte for byte those of release-8. Release-2's top difference on a replaced machine (setup +25.3 to -2.5 ps on one scan output) came before the fix and was not traced on its own.
 - The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5; release-8 57.2 ps). In release-5 the top's `ring_clk` registers spread 51.4 ps at SS, within the 100 ps budget. Its ends were the 65 registers of one tap, 418.5 to 422.2 ps, and 15 ring input registers and the ring reset synchronizer in the middle channel next to the ring pins, which the tree from the spine reached through a repeater at 468.4 to 469.9 ps (run top-ring-1). A tap of their own from the trunk's entry was not tried. Release-8 reads 52.7 ps at SS through the hierarchy, release-9 52.1 ps, and `clk` 64.1 ps in release-9. The `clk` rise from release-8's 57.2 ps was read from the two skew logs (`make check-skew`): both ends moved, the earliest register 4.2 ps earlier (443.9 ps at the top's `west_key_reg[35]` in release-8, 439.7 ps at `u_counters.g_pipe[1].g_color[2].bytes_reg[12]` in release-9) and the latest 2.7 ps later (501.1 to 503.8 ps, a partition register of `u_parent_meter` in both), while the top's own spread fell from 35.8 to 32.1 ps and the partition's rose from 29.1 to 30.0 ps. The partition's route differs between the two releases since the ECO's hold buffers now come in pin-name order (run eco-det-1), and the top was built again on it; no single net was traced as the cause.
