@@ -30,8 +30,8 @@ partition
 top ECO route: three Rect Only misses on   f042c63   top ``7_eco``
 ``net11284``, a scan output wire at
 double width on M3, stood from the 7th
-pass to the 20th; the stage was stopped
-there by hand
+pass to the 20th, where the stage was
+stopped
 top second ECO round: ODB-0445 in          aad68ec   top ``7_eco2``
 ``repair_timing -hold`` at its first
 hold buffer on a double-width net

@@ -47,7 +47,7 @@ the change. Two builds of that RTL have run:
   routed ECO round again left hold short once routed (-10.0 ps at FF on 11
   endpoints). The flow now runs a second ECO round at the top that repairs
   hold alone on the first round's extracted wires; it inserted 10 hold buffers,
-  and its route had not finished at commit 6247318's records. So the top of
+  and its route had not finished when the records of run release-11 were written. So the top of
   this flow has no timing after that round, no sign-off and no own checks, and
   the hold row in `signoff/pending` stays.
 
@@ -154,7 +154,7 @@ Each miss is in `signoff/pending` with its figure and cause.
 - Run release-11, the build with the ring crossing's ready hold, is not finished: the partition is SIGNOFF PASS, but the top's second ECO round was still routing when its records were written, so the top has no sign-off, no flat timing, skew or merged layout check, and its record rows in `runs/signoff.csv` are still release-9's (the top's `record` check failed on synthesized cells in run release-10). The hold row in `signoff/pending` stays until a top of this flow is signed off. The failing case of the merged layout check now expects the planted piece by its length and net, not by its position, which moved with the partition's outline (run release-10 printed no line at the old position); that expectation has not yet run on a layout.
 - The partition's trunk rule fails in run release-11 (2 pieces over 1 um below M5, longest 1.180 um, against none over 1 um in release-10). A second repair session removes the longer one on a copy (run pipe-trunk-7); the other, 1.024 um of M4, joins a clock buffer's output to the dummy load 13 nm beside it inside one pin window, and a further session with the same windows would give it again. The flow's up to three repair sessions are not yet in a build.
 - The top's ECO route has a new path for violations on double-width nets alone (drop their rule and route them again), written after a route that kept three Rect Only misses to its 20th pass and was stopped there; run again, that route ended clean, so the path has not run (run release-11).
-- Clock trunk wiring below the permitted layers, at the top: 49 pieces over 1 um below M6 (longest 6.4 um) and 66 on the merged layout, none in the copies, in run top-final-19; release-9 read 42 (longest 3.4 um) and 227. The partition's rule passes since run pipe-final-16: its trunk is routed first and alone with the layers below M5 blocked outside windows around its pins, the nets that still left M5 and M6 (four, each joining two pins of one net within 2 um) are routed again with windows around their own pins only (run pipe-trunk-6), the trunk is held while every other net routes, and a last route judges the whole layout with the trunk released, which the router's blindness to corner spacing against held wiring calls for (run pipe-final-5). The trunk nets lose their double spacing for that last route, since with it the router did not clear 608 violations (run pipe-trunk-5); neither the specification nor the plan asks for that spacing. The top keeps one detailed route of every net: held, its trunk left a short over another net's pin (run top-final-7), and its whole-core blockage needs about 29 GB. The partition's whole sequence on a copy of the top's global route of run release-10 took the top's trunk from 7 stray nets after the trunk session to none after the repair route, and the route of every other net with the trunk held ended with no violation, and after its clean-up route, which stopped once on DRT-1231 (a pin with no access point) and was run again by hand as the ECO's retry does, the top's trunk rule passed with no piece over 1 um; that was at the detailed route, and the method's timing, ECO and sign-off were not run, nor is it in the top's flow (run top-trunk-6). Before that, release-9 read 21 pieces in the partition (longest 2.8 um), and release-8 17, 58 and 211. In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). The earlier attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What was left in the partition then looked like pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); in the partition the clean-up route now repairs what the held trunk leaves. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
+- Clock trunk wiring below the permitted layers, at the top: 49 pieces over 1 um below M6 (longest 6.4 um) and 66 on the merged layout, none in the copies, in run top-final-19; release-9 read 42 (longest 3.4 um) and 227. The partition's rule passed in run pipe-final-16 and in release-10, and fails in release-11 on 2 pieces (above): its trunk is routed first and alone with the layers below M5 blocked outside windows around its pins, the nets that still left M5 and M6 (four, each joining two pins of one net within 2 um) are routed again with windows around their own pins only (run pipe-trunk-6), the trunk is held while every other net routes, and a last route judges the whole layout with the trunk released, which the router's blindness to corner spacing against held wiring calls for (run pipe-final-5). The trunk nets lose their double spacing for that last route, since with it the router did not clear 608 violations (run pipe-trunk-5); neither the specification nor the plan asks for that spacing. The top keeps one detailed route of every net: held, its trunk left a short over another net's pin (run top-final-7), and its whole-core blockage needs about 29 GB. The partition's whole sequence on a copy of the top's global route of run release-10 took the top's trunk from 7 stray nets after the trunk session to none after the repair route, and the route of every other net with the trunk held ended with no violation, and after its clean-up route, which stopped once on DRT-1231 (a pin with no access point) and was run again by hand as the ECO's retry does, the top's trunk rule passed with no piece over 1 um; that was at the detailed route, and the method's timing, ECO and sign-off were not run, nor is it in the top's flow (run top-trunk-6). Before that, release-9 read 21 pieces in the partition (longest 2.8 um), and release-8 17, 58 and 211. In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). The earlier attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What was left in the partition then looked like pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); in the partition the clean-up route now repairs what the held trunk leaves. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
 - Runs did not always repeat on equal inputs: the partition's routed ECO differed in releases 4, 6, 7 and 8 from releases 3 and 5 on byte-identical routed databases (setup +10.8 to +16.5 ps at the final stage), and the top, built on the partition's timing models, differed with it. The cause was the order of the ECO's SRAM hold buffers, taken from the timer's object handles, which are memory addresses, so the buffers' names and creation order changed from session to session (run eco-det-1). Since commit 1fddcbd the ECO takes the pins by name: two ECO sessions on 7 threads and release-9's on the flow's 14 wrote the same database byte for byte. A second build of the top from its floorplan on release-9's partition (run top-final-18) wrote the same final database and netlist byte for byte, and a GDS that differs only in the time stamps of its library and structure headers. A second build of the partition from an empty folder was not run, but its databases up to the detailed route were byte for byte those of release-8. Release-2's top difference on a replaced machine (setup +25.3 to -2.5 ps on one scan output) came before the fix and was not traced on its own.
 - The `clk` skew through the hierarchy was 86.9 ps at SS in release-3 against 55.6 ps in release-1; the cause, one top register left by the tree builder on a level-2 net, is fixed in release 1.2 (55.2 ps, run release-5; release-8 57.2 ps). In release-5 the top's `ring_clk` registers spread 51.4 ps at SS, within the 100 ps budget. Its ends were the 65 registers of one tap, 418.5 to 422.2 ps, and 15 ring input registers and the ring reset synchronizer in the middle channel next to the ring pins, which the tree from the spine reached through a repeater at 468.4 to 469.9 ps (run top-ring-1). A tap of their own from the trunk's entry was not tried. Release-8 reads 52.7 ps at SS through the hierarchy, release-9 52.1 ps, and `clk` 64.1 ps in release-9. The `clk` rise from release-8's 57.2 ps was read from the two skew logs (`make check-skew`): both ends moved, the earliest register 4.2 ps earlier (443.9 ps at the top's `west_key_reg[35]` in release-8, 439.7 ps at `u_counters.g_pipe[1].g_color[2].bytes_reg[12]` in release-9) and the latest 2.7 ps later (501.1 to 503.8 ps, a partition register of `u_parent_meter` in both), while the top's own spread fell from 35.8 to 32.1 ps and the partition's rose from 29.1 to 30.0 ps. The partition's route differs between the two releases since the ECO's hold buffers now come in pin-name order (run eco-det-1), and the top was built again on it; no single net was traced as the cause.
 - The top's own IR check ties all supply pins of a copy together, as the solver does, so it treats each copy as one node; a fixed spread of the current under a copy would read more. A hand estimate gives under 0.4% (run top-ir-1).
