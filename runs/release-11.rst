@@ -137,8 +137,8 @@ taken off around the repair (``flow/scripts/eco_hold.tcl``)::
     ECO: 20 nets changed
 
 Its route of the 20 changed nets is the state of the top at this record: after
-about an hour it had passed its 17th iteration with violations between 14 and
-40 (35 metal spacing on M1 and M2, 3 Rect Only on M3, at the 5th pass), so
+about 70 minutes it was in its 21st pass with 36 violations, 14 at its best
+(35 metal spacing on M1 and M2 and 3 Rect Only on M3 at the 5th pass), so
 its timing, the top's final stage, GDS, sign-off and own checks are not run in
 this build. Flat timing, skew, the merged layout checks, the top's channels,
 SLVT, IR and scan shift therefore have no release-11 figures; their latest
