@@ -112,7 +112,7 @@ It runs the model's unit tests, the four-state check, sign-off's `lock`,
 flow through global placement with its stage checks, the floorplan and scan
 check and the failing cases that each of these checks must reject, and
 `signoff run --early` at both levels. It prints one line per check and ends
-with `N passed, N failed`. At commit 669ad61 (the partition floorplan's row rule) it gave 12 passed, 0 failed.
+with `N passed, N failed`. At commit e278676 (the records of run release-11) it gave 12 passed, 0 failed.
 
 Other targets:
 
