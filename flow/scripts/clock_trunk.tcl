@@ -305,7 +305,6 @@ proc repair_trunk_pieces {} {
   global clock_trunk_separation signal_layers clock_trunk_layers out
   set block [ord::get_db_block]
   set repair [trunk_nets_off_layers]
-  set ::trunk_nets_left 0
   if {![llength $repair]} {
     puts "Clock trunk: no piece over 1 um below [lindex [split $clock_trunk_layers -] 0], nothing to route again"
     return 0
@@ -334,7 +333,6 @@ proc repair_trunk_pieces {} {
   foreach guide $kept_guides { odb::dbGuide_create {*}$guide }
   release_trunk
   set left [trunk_nets_off_layers]
-  set ::trunk_nets_left [llength $left]
   puts "Clock trunk: [llength $left] nets with a piece over 1 um after the repair route"
   return $violations
 }

@@ -62,10 +62,9 @@ if {$failed} {
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
 
-# A double-width net can break the rectangle-only rule where it meets its own vias (run
-# top-final-21: three Rect Only misses on net11284, a scan output wire at double width on M3,
-# from the 7th pass to at least the 20th, when that route was stopped; run again, the same
-# route ended with none, so this path has not yet run). Where every violation lies on such
+# A double-width net can break the rectangle-only rule where it meets its own vias, which no
+# further pass mends (run top-final-21: three Rect Only misses on net11284, a scan output wire
+# at double width on M3, from the 7th pass to the 64th). Where every violation lies on such
 # nets alone, they lose the rule and their wires, and the next session routes them at the
 # default width. Any other violation stops the stage.
 if {$violations > 0} {

@@ -8,23 +8,10 @@ if {![info exists ::env(ROUTE_PHASE)]} {
   source flow/$::env(DESIGN).tcl
   if {[info exists clock_trunk_window]} {
     set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-    puts "Detailed route: trunk session"
-    exec env ROUTE_PHASE=trunk openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
-
-    # Repair sessions, each from the last one's result, until no trunk net has a piece over 1 um
-    # below the trunk layers, at most three: a session that leaves such a net exits with status 3,
-    # the third goes on and leaves the rest to the layout rule check (run pipe-final-18: one
-    # repair session left 2 of 8 nets, and the partition's rule failed)
-    for {set session 1} {1} {incr session} {
-      puts "Detailed route: repair session $session"
-      if {![catch {exec env ROUTE_PHASE=repair REPAIR_SESSION=$session openroad -no_init -exit -threads $threads \
-          [info script] >@ stdout 2>@ stderr}]} break
-      if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {
-        error "clock trunk repair session $session failed: $::errorCode"
-      }
+    foreach phase {trunk repair signal} {
+      puts "Detailed route: $phase session"
+      exec env ROUTE_PHASE=$phase openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
     }
-    puts "Detailed route: signal session"
-    exec env ROUTE_PHASE=signal openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
     puts "Detailed route: clean-up session"
     exec env CLEAN_FROM=7_droute_held CLEAN_TO=7_droute openroad -no_init -exit -threads $threads \
       flow/scripts/route_clean.tcl >@ stdout 2>@ stderr
@@ -87,15 +74,13 @@ if {$::env(ROUTE_PHASE) eq "trunk"} {
 
 # Trunk nets that left their layers, again
 if {$::env(ROUTE_PHASE) eq "repair"} {
-  set session [expr {[info exists ::env(REPAIR_SESSION)] ? $::env(REPAIR_SESSION) : 1}]
-  open_checkpoint [expr {$session == 1 ? "$out/7_trunk.odb" : "$out/7_trunk_repaired.odb"}]
+  open_checkpoint $out/7_trunk.odb
   set violations [violations_beyond_blockages [repair_trunk_pieces] $out/reports/7_trunk_repair_drc.rpt]
   if {$violations > 0} {
     write_db $out/7_trunk_failed.odb
     error "the clock trunk repair route leaves $violations violations, listed in $out/reports/7_trunk_repair_drc.rpt"
   }
   write_db $out/7_trunk_repaired.odb
-  if {$::trunk_nets_left > 0 && $session < 3} { exit 3 }
   exit
 }
 
