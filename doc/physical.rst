@@ -203,8 +203,8 @@ stage      what it does
 7_droute   detailed route, which must end with no violation. In the
            partition, the clock trunk is routed first and alone, with the
            layers below M5 blocked outside windows around its pins, then its
-           nets that left M5 and M6 again, in up to three sessions (run
-           pipe-trunk-7), then every other net with the trunk
+           nets that left M5 and M6 again in one repair session (a second
+           one is tried in run pipe-trunk-7), then every other net with the trunk
            held, and last the whole layout with the trunk released. The top
            routes every net at once
 7_eco      routed ECO from extracted parasitics at SS, TT and FF: slew repair
@@ -216,10 +216,13 @@ stage      what it does
            then a new detailed route, in the partition with the trunk held
            and a clean-up route after it
 7_eco2     top only: a second routed ECO round, hold repair alone (10 ps)
-           on the first round's extracted wires, with the double-width
-           rules taken off every net during the repair and given back
-           after, then a detailed route of the changed nets; with nothing
-           to change it keeps the database
+           on the first round's extracted wires, first with BUFx2 chains
+           ahead of the late data pins, so that the long wires feeding
+           them keep their extraction, then repair_timing for the rest;
+           the first round's double-width rule then comes off every net,
+           wires kept, and the changed nets are routed (with the rule, the
+           route of run top-final-21 still had 21 violations on wide nets
+           after 24 passes); with nothing to change it keeps the database
 8_final    fill, row, reserved-track, supply and antenna checks, DEF,
            netlist, SPEF and timing at SS and FF
 9_gds      GDS from the DEF with the kit's cell layouts, the partition's GDS

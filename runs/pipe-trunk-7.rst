@@ -30,12 +30,15 @@ windows of 0.4 um are one window, 1.5 um wide, and the router joins the pins
 with 1.024 um of M4 inside it. A further session with the same windows would
 give the same piece.
 
-Result. The flow's detailed route now runs up to three repair sessions, each
-from the last one's result, and goes on after the third with what is left for
-the layout rule check. That change was tried on this copy only: the second
-session removed the 1.180 um piece, and the 1.024 um piece stays. No build of
-the partition with it has run: run pipe-final-18, the partition of run
-release-11, was built with one repair session.
+Result. Commit 6247318 made the flow's detailed route run up to three repair
+sessions, each from the last one's result, going on after the third with what
+is left for the layout rule check. That change was tried on this copy only:
+the second session removed the 1.180 um piece, and the 1.024 um piece stays.
+No build of the partition with it has run: run pipe-final-18, the partition of
+run release-11, was built with one repair session. Commit 0c05a09 took the
+change back out of the flow, since its scripts are inputs of both levels'
+routing stages and a build with it would have routed both levels again; the
+next full build is the place to bring it back.
 
 ============================================ ================= ================
 partition trunk, after                       one session       two sessions

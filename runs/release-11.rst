@@ -101,8 +101,8 @@ on the trunk rule::
 
 Run pipe-trunk-7 traced the two pieces: a second repair session removes the
 1.180 um piece, and the 1.024 um piece joins two pins of one net 13 nm apart
-inside one window. The flow now runs up to three repair sessions; no build has
-run with them.
+inside one window. The flow then ran up to three repair sessions (commit 6247318); no build ran
+with them, and commit 0c05a09 took them out again.
 
 Top. Synthesis gave 20,590 cells, as in release-10. The clock tree stage
 inserted 1,418 hold buffers and read::

@@ -78,6 +78,10 @@ top-trunk-6       lir_top     detail route  --        --      --        3       
 pipe-final-18     lir_pipe    sign-off      +1.7      0       +13.6 ff  0          0     release-11, die 13,794 um2, PASS, trunk 2 pieces
 pipe-trunk-7      lir_pipe    trunk route   --        --      --        --         0     second repair session on a copy: 2 pieces to 1
 top-final-21      lir_top     ECO           +60.7     0       -10.0 ff  0          --    release-11, round 1; round 2 route not finished
+top-eco2-1        lir_top     ECO route     --        --      --        --         107   first pass, rule off the 3 changed wide nets; stopped
+top-final-22      lir_top     sign-off      +64.3     0       -8.1 ff   0          0     release-11 top, round 2 rule off all wide nets; hold miss
+top-hold-1        lir_top     timing trial  --        --      +17.4 ff  --         --    3 endpoint buffers on top-final-22, one path
+top-final-23      lir_top     sign-off      +64.3     0       +9.8 ff   0          0     release-12, on pipe-final-18, endpoint buffers, PASS
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -20,16 +20,16 @@ lir_top,bench_latency_cycles,13
 lir_top,bench_power_from_ns,24610.4
 lir_top,bench_power_to_ns,27747.6
 lir_top,bench_throughput_mdps,6666.7
-lir_top,cell_area_um2,3495.23
+lir_top,cell_area_um2,3524.09
 lir_top,core_area_um2,154424
 lir_top,die_area_um2,161821
 lir_top,excepted_endpoints,476
 lir_top,exceptions,13
-lir_top,hold_slack_ns,0.00998
+lir_top,hold_slack_ns,0.009788
 lir_top,max_delays_ns,6.4
 lir_top,period_ns,1.2
-lir_top,power_mw,326.89
-lir_top,setup_slack_ns,0.025205
-lir_top,synth_cells,20143
-lir_top,timed_endpoints,17570
-lir_top,wire_length_um,447056
+lir_top,power_mw,327.183
+lir_top,setup_slack_ns,0.064345
+lir_top,synth_cells,20590
+lir_top,timed_endpoints,17594
+lir_top,wire_length_um,451416
