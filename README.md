@@ -36,7 +36,9 @@ up to its first routed ECO round is release-11's, and its second ECO round,
 which now buffers late hold endpoints at the pin and routes without the first
 round's double-width rule, ran at the release's scripts (run top-final-23).
 Every stage's content stamp matches the release commit, but a rebuild of that
-commit from an empty folder has not been run. Of the project's own checks, all
+commit from an empty folder has not been run. `make handoff` (runs
+pipe-final-18 and top-final-23) and `make handoff-interfaces` passed on this
+build at commit 61a109c. Of the project's own checks, all
 pass but the clock trunk rule, at the partition, at the top and on the merged
 layout.
 
@@ -104,7 +106,7 @@ It runs the model's unit tests, the four-state check, sign-off's `lock`,
 flow through global placement with its stage checks, the floorplan and scan
 check and the failing cases that each of these checks must reject, and
 `signoff run --early` at both levels. It prints one line per check and ends
-with `N passed, N failed`. At commit e278676 (the records of run release-11) it gave 12 passed, 0 failed.
+with `N passed, N failed`. At commit 61a109c (the records of run release-12) it gave 12 passed, 0 failed.
 
 Other targets:
 
