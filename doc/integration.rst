@@ -9,11 +9,18 @@ clocks, resets, descriptors and the control ring, route results away, and
 connect their scan chains and supplies. This page gives what you need for that.
 
 Every figure names the run that made it. The figures are those of run
-release-9 (commit 1fddcbd), which built the partition as run pipe-final-14 and
-the top as run top-final-17 in one ``make signoff`` from an empty build folder,
-both SIGNOFF PASS (see the table of runs). Figures from the hand-off and from
-the project's own checks name run release-9, which made them on the same
-build. ``make integration-figures`` prints every figure on
+release-12 (commit 61a109c), which built the partition as run pipe-final-18 and
+the top as run top-final-23, both SIGNOFF PASS with ``signoff run --release``
+(see the table of runs). Release-12 was not one ``make signoff`` from an empty
+build folder. It went on from the databases of run release-11. Its partition
+is run pipe-final-18 of release-11, unchanged. Its top is release-11's run
+top-final-21 up to the first routed ECO round, and run top-final-23 made the
+second ECO round and every later stage again, so figures of the top's earlier
+stages name run top-final-21. The hand-off, the top's own checks and the checks
+of the merged layout ran on this build and name run release-12, except the
+top's own IR check, which reads the placed top and ran in run top-final-22.
+The partition's own checks name run release-11, which ran them on the same
+databases. ``make integration-figures`` prints every figure on
 this page from a build folder, each with the file it was read from, and says
 which figures no file of a build gives. Those keep the run that made them. A
 figure marked *est.* rests on the partition's abstract and timing models, as
@@ -87,8 +94,8 @@ north  clocks, resets, ring, test, scan  148   M5, M7         x 280.236-289.744 
                                                                                  M7 0.064 um
 ====== ================================= ===== ============== ================== =============
 
-The figures are from the DEF of run top-final-17. Along the north edge, from
-west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+The figures are from the final DEF of run top-final-23. Along the north edge,
+from west to east, the pins are ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``, ``ring_clk``, ``ring_rst_n``, then the ring input and
 the ring output.
 
@@ -98,17 +105,17 @@ the pins and synchronized inside. Descriptor bits 49 to 21 of each pipe are
 reserved for other blocks and are not read, so their pins have no load beyond
 the port.
 
-The partition's abstract is 131.058 x 104.992 um. All 215 of its signal pins
-are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
+The partition's abstract (run pipe-final-18) is 131.058 x 105.248 um. All 215
+of its signal pins are on its south edge on M5, at least 0.192 um apart: descriptors from 2.364 to
 58.140 um, results from 73.068 to 128.556 um, and the clock, reset, ring, test
 and scan pins between them. Its supply pins are 19 VDD and 19 VSS straps on M6.
 The abstract blocks M1 to M6 over the whole outline. The copies stand as
-follows (run top-final-17):
+follows (run top-final-23):
 
 ============================== =========== ===========
 copies                         origin y    orientation
 ============================== =========== ===========
-``u_pipe0`` to ``u_pipe3``     173.312 um  R0
+``u_pipe0`` to ``u_pipe3``     173.056 um  R0
 ``u_pipe4`` to ``u_pipe7``     6.144 um    MX
 ============================== =========== ===========
 
@@ -126,20 +133,21 @@ partition pins and to a tap for the top's own registers nearest that column.
 The taps are balanced against the partition pins plus the partition's own
 insertion at SS, the middle of the minimum and maximum clock tree paths in
 its timing model, and the branches are reported at SS and FF. In run
-top-final-17 the buffers along the spine stand 70.79 to 70.90 um apart for
-``clk`` and 70.58 to 71.12 um apart for ``ring_clk``. At the clock tree stage
-the eight ``clk`` pins arrive at 283.0 to 284.3 ps at SS and 170.6 to 171.7 ps
-at FF, the eight ``ring_clk`` pins at 307.9 to 325.8 ps and 184.6 to 193.9 ps,
-and the ``clk`` branches lie within 11.5 ps at SS and 12.7 ps at FF.
+top-final-23 the buffers along the spine stand 70.85 um apart for ``clk`` and
+70.36 to 71.33 um apart for ``ring_clk``. At the clock tree stage (run
+top-final-21) the eight ``clk`` pins arrive at 284.6 to 289.9 ps at SS and
+171.4 to 174.6 ps at FF, the eight ``ring_clk`` pins at 320.8 to 332.4 ps and
+192.3 to 196.6 ps, and the ``clk`` branches lie within 15.9 ps at SS and
+14.0 ps at FF.
 
 Insertion of ``clk``, on the rising edge:
 
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     203.7 / 243.5 ps         421.9 ps *est.*       439.7 to 503.8 ps
-TT     153.1 / 183.6 ps         314.8 ps *est.*       not run
-FF     123.2 / 150.0 ps         253.9 ps *est.*       262.5 to 310.5 ps
+SS     206.4 / 250.1 ps         439.5 ps *est.*       450.6 to 511.4 ps
+TT     155.3 / 189.4 ps         327.8 ps *est.*       not run
+FF     125.0 / 155.6 ps         264.1 ps *est.*       269.3 to 315.0 ps
 ====== ======================== ===================== ==========================
 
 Insertion of ``ring_clk``:
@@ -147,20 +155,20 @@ Insertion of ``ring_clk``:
 ====== ======================== ===================== ==========================
 corner partition, model min/max top registers, mean   all registers, flat, late
 ====== ======================== ===================== ==========================
-SS     123.0 / 150.0 ps         387.2 ps *est.*       400.6 to 452.6 ps
-TT     93.3 / 116.5 ps          291.6 ps *est.*       not run
-FF     76.2 / 97.4 ps           237.6 ps *est.*       244.9 to 281.6 ps
+SS     114.8 / 137.2 ps         384.4 ps *est.*       399.7 to 465.0 ps
+TT     86.9 / 106.5 ps          289.8 ps *est.*       not run
+FF     70.7 / 88.9 ps           236.3 ps *est.*       244.4 to 294.0 ps
 ====== ======================== ===================== ==========================
 
 The partition columns are the minimum and maximum clock tree paths of the
-timing models of run pipe-final-14, from the partition's clock pin. The top
-columns are from the sign-off run of top-final-17, as the mean arrival at the
+timing models of run pipe-final-18, from the partition's clock pin. The top
+columns are from the sign-off run of top-final-23, as the mean arrival at the
 top's port registers (1,066 for ``clk``, 34 for ``ring_clk``), which the port
 budgets below count from. The flat columns are from ``make check-skew`` in run
-release-9, on top-final-17 with the partition of pipe-final-14: the late
+release-12, on top-final-23 with the partition of pipe-final-18: the late
 arrival, with its 5% derate, at every register and SRAM clock pin of the top
-and of the eight copies. The spread of ``clk`` over the block is 64.1 ps at SS
-and 48.0 ps at FF, and of ``ring_clk`` 52.1 ps and 36.7 ps, within the 100 ps
+and of the eight copies. The spread of ``clk`` over the block is 60.8 ps at SS
+and 45.7 ps at FF, and of ``ring_clk`` 65.3 ps and 49.6 ps, within the 100 ps
 budget.
 
 Port budgets
@@ -247,15 +255,16 @@ number is odd.
 ``scan_in[n]``,       clock        chain                         flops
 ``scan_out[n]``
 ===================== ============ ============================= ========================
-6p to 6p + 4          ``clk``      chains 0 to 4 of pipe p       576, 577, 576, 577, 577
+6p to 6p + 4          ``clk``      chains 0 to 4 of pipe p       577, 578, 578, 578, 578
 6p + 5                ``ring_clk`` chain 5 of pipe p             724
-48 to 52              ``clk``      the top's own                 627, 627, 627, 627, 628
+48 to 52              ``clk``      the top's own                 628, 628, 629, 628, 629
 53                    ``ring_clk`` the top's own                 579
 ===================== ============ ============================= ========================
 
-Here p is the pipe, 0 to 7. The lengths are those of runs pipe-final-14 and
-top-final-17, and ``make scan-shift`` shifted through all 54 chains of their
-routed netlists on those lengths (run release-9). Only ``func`` and ``shift`` are signed off. Capture,
+Here p is the pipe, 0 to 7. The lengths are those stitched in runs
+pipe-final-18 and top-final-21, and ``make scan-shift`` shifted through all 54
+chains of the routed netlists of pipe-final-18 and top-final-23 on those
+lengths (run release-12). Only ``func`` and ``shift`` are signed off. Capture,
 with ``test_mode`` high and ``scan_en`` low, is not timed.
 
 Reserved tracks
@@ -272,15 +281,15 @@ M7    vertical    0.064 um     0.016 um       0.016 + 0.256 n um    the top (the
                                                                     has no M7)
 ===== =========== ============ ============== ===================== =========================
 
-Run top-final-17 has no wire on any of the top's 1,112 reserved M6 and 2,223
-reserved M7 tracks, and run pipe-final-14 none on the partition's 411. The
-merged check of run release-9 found none on the top's grid in all eight
+Run top-final-23 has no wire on any of the top's 1,112 reserved M6 and 2,223
+reserved M7 tracks, and run pipe-final-18 none on the partition's 412. The
+merged check of run release-12 found none on the top's grid in all eight
 copies.
 
 Inside the block the partitions keep the top's grid. A partition's reserved M6
 tracks lie at 0.016 + 0.256 m um from its lower edge. In R0 they fall on the
 top's when the origin's y is a multiple of 0.256 um (``origin_step_y``). In MX
-a local y maps to origin + height - y, and the partition's height, 104.992 um,
+a local y maps to origin + height - y, and the partition's height, 105.248 um,
 is 0.032 um above a multiple of 0.256 um, so the same origins serve both rows.
 The columns step by 1.728 um (``origin_step_x``), a multiple of the M5 and M7
 pitches and of the placement site.
@@ -309,24 +318,25 @@ Both sign-off runs solve it at TT with ideal supplies at the level's own pins
 ===== ========================= ========================= =============== ========================
 rail  partition, 1% share       top, 2% share             used of 3%      run
 ===== ========================= ========================= =============== ========================
-VDD   0.576% (4.03 mV) *est.*   1.525% (10.7 mV) *est.*   2.101% *est.*   pipe-final-14,
-                                                                          top-final-17 sign-off
-VSS   0.587% (4.11 mV) *est.*   1.214% (8.5 mV) *est.*    1.802% *est.*   pipe-final-14,
-                                                                          top-final-17 sign-off
+VDD   0.645% (4.51 mV) *est.*   1.535% (10.7 mV) *est.*   2.180% *est.*   pipe-final-18,
+                                                                          top-final-23 sign-off
+VSS   0.755% (5.28 mV) *est.*   1.196% (8.37 mV) *est.*   1.951% *est.*   pipe-final-18,
+                                                                          top-final-23 sign-off
 ===== ========================= ========================= =============== ========================
 
-The partition's figure rests on its sign-off power of 39.4 mW at TT, of which
+The partition's figure rests on its sign-off power of 39.5 mW at TT, of which
 sign-off gives 33.8 mW to the SRAMs, whose power comes from their typical
-views. The top's figure counts the top's own 11.4 mW and the eight copies at
-the 39.4 mW of the partition's own run on the same GDS (315.5 mW), 326.9 mW in
+views. The top's figure counts the top's own 11.5 mW and the eight copies at
+the 39.5 mW of the partition's own run on the same GDS (315.7 mW), 327.2 mW in
 all. Fed at the M9 pins, its worst drops are on VDD at ``u_pipe6`` and on VSS
-at ``u_pipe5``, where sign-off puts each copy's current in the middle of the
+at ``u_pipe1``, where sign-off puts each copy's current in the middle of the
 copy. The project's own IR check (``make lir_top-ir``) feeds each rail at its
 66 bumps on the 50 um pitch instead of at every M9 pin, and spreads each copy's
 current along its M6 supply pins, as the partition draws it. On the placed grid
-of top-final-17, with its power at placement and the copies at their own IR
-check's 39.8 mW, it reads 0.207% on VDD and 0.220% on VSS (run release-9). It
-ties each copy's pins together, so it treats a copy as one node, and a fixed
+of top-final-21, which top-final-23 kept, with its power at placement and the
+copies at their own IR check's 39.8 mW, it reads 0.199% on VDD and 0.230% on
+VSS (run top-final-22, on the same placed database). It ties each copy's pins
+together, so it treats a copy as one node, and a fixed
 spread of the current under a copy would read more (run top-ir-1).
 
 Layers
@@ -339,7 +349,7 @@ level      signal and clock       clock above the      supplies                 
 partition  M2 to M6               M5 and M6            M1 and M2 rails, M5 and   signals M5, supplies
                                                        M6 straps                 M6
 top        M2 to M7               M6 and M7            M5 and M6 in the spine,   signals M4 to M7,
-                                                       M8 and M9 straps          supplies M9
+                                                       M7 to M9 straps           supplies M9
 ========== ====================== ==================== ========================= ======================
 
 Routing starts at M2, and M1 holds the cells and short pieces of pin access.
@@ -361,9 +371,9 @@ The hand-off's ``rules/`` folder holds the scripts that apply them and those
 that check them, and the hand-off's ``README.txt`` gives the commands. From the repository,
 ``make check-layout-rules-lir_pipe`` and ``make check-layout-rules-lir_top``
 check each level's final database, and ``make check-layout-rules-merged``
-the top with the partition's layout in each copy. Run pipe-final-14 keeps the
-padding beside all 466 padded cells of the partition, run top-final-17 beside
-all 477 of the top, and the merged layout of run release-9 beside all 4,205.
+the top with the partition's layout in each copy. Run pipe-final-18 keeps the
+padding beside all 407 padded cells of the partition, run top-final-23 beside
+all 513 of the top, and the merged layout of run release-12 beside all 3,769.
 
 Open items
 ----------
@@ -375,16 +385,20 @@ preparing the hand-off found.
 ============================== ============================================= ===================
 item                           figure                                        run
 ============================== ============================================= ===================
-clock trunk layers             49 pieces over 1 um below M6 at the top,      top-final-19,
-                               longest 6.4 um, and 66 in the merged          pipe-final-16
-                               layout; the partition has none since its
-                               trunk is routed alone, repaired and held
+clock trunk layers             50 pieces over 1 um below M6 at the top,      top-final-23,
+                               longest 4.0 um, and 83 in the merged layout,  pipe-final-18,
+                               16 of them in the copies. The partition has   release-12
+                               2 below M5, longest 1.2 um, which its trunk
+                               repair route left
 repeatability                  until commit 1fddcbd the partition's ECO      eco-det-1,
                                differed between builds on the same routed    release-9,
                                database (setup +10.8 to +16.5 ps). It now    top-final-18
                                writes the same database, and a second top
                                build wrote the same final database
-``ring_clk`` at the top        the top's own registers spread 52.1 ps at     release-9,
+rebuild from an empty folder   release-12 went on from release-11's          release-12
+                               databases, and its commit has not been built
+                               from an empty build folder
+``ring_clk`` at the top        the top's own registers spread 65.3 ps at     release-12,
                                SS (51.4 ps in release-5, where the ring      top-ring-1
                                input registers next to the ring pins
                                arrived last, through a repeater)
@@ -408,19 +422,19 @@ interface both ways in ``func``: through the models, as sign-off does, and flat,
 with the partition's netlist and SPEF under each copy. The flat session takes
 its port delays from the same reference register as the top's sign-off. Each
 figure is the worst slack over the paths through the interface's pins in all
-eight copies, from the databases of runs pipe-final-14 and top-final-17 and the
-hand-off's SPEF (run release-9).
+eight copies, from the databases of runs pipe-final-18 and top-final-23 and the
+hand-off's SPEF (run release-12).
 
 Setup:
 
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +592.5 ps   +549.8 ps   +881.3 ps   +859.7 ps
-results out of the partitions      +478.6 ps   +474.0 ps   +703.0 ps   +699.4 ps
-time base and resets into them     +185.6 ps   +140.8 ps   +533.0 ps   +507.7 ps
-ring between nodes                 +9,334.5 ps +9,299.7 ps +9,581.6 ps +9,563.0 ps
-scan into and out of them          +47.0 ps    +43.5 ps    +246.7 ps   +245.2 ps
+descriptors into the partitions    +512.5 ps   +472.3 ps   +809.2 ps   +772.4 ps
+results out of the partitions      +514.0 ps   +510.6 ps   +731.4 ps   +730.1 ps
+time base and resets into them     +221.3 ps   +181.8 ps   +587.6 ps   +563.5 ps
+ring between nodes                 +9,295.5 ps +9,259.9 ps +9,543.5 ps +9,515.2 ps
+scan into and out of them          +64.3 ps    +60.8 ps    +258.1 ps   +256.6 ps
 ================================== =========== =========== =========== ===========
 
 Hold:
@@ -428,20 +442,21 @@ Hold:
 ================================== =========== =========== =========== ===========
 interface                          model SS    flat SS     model FF    flat FF
 ================================== =========== =========== =========== ===========
-descriptors into the partitions    +82.3 ps    +72.5 ps    +29.7 ps    +20.9 ps
-results out of the partitions      +62.0 ps    +48.0 ps    +26.0 ps    +18.9 ps
-time base and resets into them     +140.6 ps   +150.3 ps   +71.9 ps    +72.6 ps
-ring between nodes                 +160.0 ps   +152.9 ps   +84.7 ps    +81.0 ps
-scan into and out of them          +95.0 ps    +98.6 ps    +48.2 ps    +47.8 ps
+descriptors into the partitions    +107.7 ps   +92.3 ps    +39.9 ps    +31.8 ps
+results out of the partitions      +56.1 ps    +42.0 ps    +14.7 ps    +7.6 ps
+time base and resets into them     +151.1 ps   +152.4 ps   +72.0 ps    +71.6 ps
+ring between nodes                 +166.6 ps   +160.1 ps   +92.0 ps    +89.6 ps
+scan into and out of them          +130.7 ps   +139.3 ps   +70.1 ps    +73.5 ps
 ================================== =========== =========== =========== ===========
 
-Every interface passes both ways at both corners. The models are optimistic on
-most interfaces. At SS they give 44.8 ps more setup slack than flat timing on
-the time base and resets, 42.7 ps more on descriptors, 34.8 ps more on the
-ring, 4.6 ps more on results and 3.5 ps more on scan, and 14.0 ps more hold
-slack on results and 9.8 ps more on descriptors. At FF they give 8.8 ps more
-hold slack on descriptors and 7.1 ps more on results. Leave at least 45 ps of
-setup and 14 ps of hold on these interfaces when you time the block through the models,
+Every interface passes both ways at both corners. The least margin is the
+hold of the results at FF, +7.6 ps flat. The models are optimistic on
+most interfaces. At SS they give 40.2 ps more setup slack than flat timing on
+descriptors, 39.5 ps more on the time base and resets, 35.6 ps more on the
+ring, 3.5 ps more on scan and 3.4 ps more on results, and 15.4 ps more hold
+slack on descriptors and 14.1 ps more on results. At FF they give 8.1 ps more
+hold slack on descriptors and 7.1 ps more on results. Leave at least 41 ps of
+setup and 16 ps of hold on these interfaces when you time the block through the models,
 or time it flat. In runs pipe-final-1 and top-final-1 the
 models gave up to 69 ps more setup slack at SS and 9.4 ps more hold slack at
 FF, and flat timing missed on scan and results.
