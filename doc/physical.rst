@@ -275,13 +275,18 @@ ECO read a hold WNS of -8.7 ps at FF, and sign-off found one ring input
 register 3.6 ps short (run release-10). The top therefore runs a second round that repairs hold alone, on
 the first round's extracted wires, and routes the nets that it changes. In run
 release-11 the first round again left 11 endpoints short once routed (-10.0 ps
-at FF), and the second round inserted 10 hold buffers to +10.0 ps. Its
-``repair_timing`` stopped on ODB-0445 at the first hold buffer on a net with
-the first round's double-width rule, so the round's session
-(``flow/scripts/eco_hold.tcl``) takes the rules off around each repair. The
-route of that round had not finished when this was written: no top of this
-flow has yet been timed after it. The router still revisits every net in its first
-pass. A pin without an access point (DRT-1231) on a net that the ECO did not
+at FF). The second round (``flow/scripts/eco_hold.tcl``) puts BUFx2 buffers
+ahead of each late data pin, one at a time until the pin meets the margin, so
+the long wire that feeds the pin keeps its extraction. ``repair_timing``
+alone had put its buffer on the 140 um wire from a ring input port, read
++10.0 ps on its estimate and -10.2 ps once routed (run top-final-22); with 14
+endpoint buffers the routed top read +9.8 ps at FF (run top-final-23).
+``repair_timing`` stops on ODB-0445 at a hold buffer on a net with the first
+round's double-width rule, so the round takes the rules off around each
+repair, and it drops that rule from every net before its route, wires kept:
+with the rule the router oscillated between 14 and 36 violations on wide nets
+alone (run top-final-21), and without it the route was clean at its 5th pass.
+The router still revisits every net in its first pass. A pin without an access point (DRT-1231) on a net that the ECO did not
 touch stops the route session; the session then destroys that net's wires and
 a new session routes again, at most three times. Each level's ECO writes its
 database before extraction, because extraction drops the router's patches, and
