@@ -395,9 +395,10 @@ repeatability                  until commit 1fddcbd the partition's ECO      eco
                                database (setup +10.8 to +16.5 ps). It now    top-final-18
                                writes the same database, and a second top
                                build wrote the same final database
-rebuild from an empty folder   release-12 went on from release-11's          release-12
-                               databases, and its commit has not been built
-                               from an empty build folder
+rebuild from an empty folder   release-12 went on from release-11's          release-12,
+                               databases; rebuilt from an empty folder, the  rebuild-1
+                               flow gave the same databases byte for byte,
+                               not signed off again
 ``ring_clk`` at the top        the top's own registers spread 65.3 ps at     release-12,
                                SS (51.4 ps in release-5, where the ring      top-ring-1
                                input registers next to the ring pins

@@ -82,6 +82,8 @@ top-eco2-1        lir_top     ECO route     --        --      --        --      
 top-final-22      lir_top     sign-off      +64.3     0       -8.1 ff   0          0     release-11 top, round 2 rule off all wide nets; hold miss
 top-hold-1        lir_top     timing trial  --        --      +17.4 ff  --         --    3 endpoint buffers on top-final-22, one path
 top-final-23      lir_top     sign-off      +64.3     0       +9.8 ff   0          0     release-12, on pipe-final-18, endpoint buffers, PASS
+pipe-final-19     lir_pipe    final         +2.5      0       +13.6 ff  0          0     rebuild-1 from an empty folder, same as pipe-final-18
+top-final-24      lir_top     final         +64.3     0       +9.8 ff   0          0     rebuild-1, same databases as top-final-23
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser
