@@ -222,7 +222,7 @@ first use after release          a descriptor sampled at edge       after an idl
                                  sampled high at edge k; a request
                                  launched by a node up to 11
                                  ``ring_clk`` cycles after edge k
-                                 is answered not ready
+                                 can be answered not ready
 descriptors                      ignored, with no result            keep flowing
 ``res_valid``, ``res_data``      results of descriptors sampled     keep flowing
                                  up to edge j - 10 still leave,

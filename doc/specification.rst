@@ -412,9 +412,9 @@ on a ready value from before the reset is therefore dropped and answered not
 ready, and the core side has seen it low, before ready rises again, so an
 operation answered not ready never takes effect after the reset. This needs a
 ``ring_clk`` period of at most 15 ``clk`` periods. At 833 MHz and 100 MHz, a
-node answers not ready to a request that it launches up to 11 ``ring_clk``
-cycles after the first ``clk`` edge that samples ``rst_n`` high, and to none
-after that until the next core reset.
+node can answer not ready to a request that it launches up to 11 ``ring_clk``
+cycles after the first ``clk`` edge that samples ``rst_n`` high, and answers no
+later request not ready until the next core reset.
 
 Resets
 ------
