@@ -396,9 +396,11 @@ repeatability                  until commit 1fddcbd the partition's ECO      eco
                                writes the same database, and a second top
                                build wrote the same final database
 rebuild from an empty folder   release-12 went on from release-11's          release-12,
-                               databases; rebuilt from an empty folder, the  rebuild-1
-                               flow gave the same databases byte for byte,
-                               not signed off again
+                               databases; rebuilt from an empty folder, the  rebuild-1,
+                               flow gave the same databases byte for byte.   rebuild-2
+                               One ``make signoff`` from an empty folder
+                               passed both sign-off runs, without
+                               ``--release``, with the same final figures
 ``ring_clk`` at the top        the top's own registers spread 65.3 ps at     release-12,
                                SS (51.4 ps in release-5, where the ring      top-ring-1
                                input registers next to the ring pins

@@ -84,6 +84,8 @@ top-hold-1        lir_top     timing trial  --        --      +17.4 ff  --      
 top-final-23      lir_top     sign-off      +64.3     0       +9.8 ff   0          0     release-12, on pipe-final-18, endpoint buffers, PASS
 pipe-final-19     lir_pipe    final         +2.5      0       +13.6 ff  0          0     rebuild-1 from an empty folder, same as pipe-final-18
 top-final-24      lir_top     final         +64.3     0       +9.8 ff   0          0     rebuild-1, same databases as top-final-23
+pipe-final-20     lir_pipe    sign-off      +2.5      0       +13.6 ff  0          0     rebuild-2, one make signoff from empty, PASS
+top-final-25      lir_top     sign-off      +64.3     0       +9.8 ff   0          0     rebuild-2, 22 of 25 own checks, trunk rule FAIL
 ================= =========== ============= ========= ======= ========= ========== ===== =================================
 
 Run pipe-route-1 is the first build with stitched scan chains and the denser

@@ -37,7 +37,11 @@ which now buffers late hold endpoints at the pin and routes without the first
 round's double-width rule, ran at the release's scripts (run top-final-23).
 A rebuild of the release's flow from an empty folder (run rebuild-1) gave the
 same databases, netlists and timing views byte for byte, and GDS and SPEF files
-that differ only in their time stamps. `make handoff` (runs
+that differ only in their time stamps. One `make signoff` from an empty folder
+at the release's flow (run rebuild-2, commit 4ceafe1) built both levels with
+the same final figures, and both were SIGNOFF PASS (without `--release`, the
+lock not beside it); of its 25 named checks all pass but the three trunk rule
+checks. `make handoff` (runs
 pipe-final-18 and top-final-23) and `make handoff-interfaces` passed on this
 build at commit 61a109c. Of the project's own checks, all
 pass but the clock trunk rule, at the partition, at the top and on the merged
@@ -146,7 +150,7 @@ the content of their committed inputs changes, not their dates.
 
 Each miss is in `signoff/pending` with its figure and cause.
 
-- Release-12's sign-off ran on the build that went on from release-11's databases; its rebuild from an empty folder (run rebuild-1) gave the same layouts but was not signed off again, and `make signoff` has not run as one command on either. The failing case of the merged layout check, which now expects the planted piece by its length and net, ran on release-12's layout and passed. The top's second ECO round times its endpoint hold buffers with their new short nets unestimated, which undercounts their delay, and it repairs to 10 ps; the routed top read +9.8 ps at FF at sign-off.
+- Release-12's sign-off ran on the build that went on from release-11's databases; its rebuild from an empty folder (run rebuild-1) gave the same layouts. One `make signoff` from an empty folder (run rebuild-2) passed both sign-off runs without `--release`, and its databases were not compared byte for byte with release-12's; `make handoff` was not run on that build. The failing case of the merged layout check, which now expects the planted piece by its length and net, ran on release-12's layout and passed. The top's second ECO round times its endpoint hold buffers with their new short nets unestimated, which undercounts their delay, and it repairs to 10 ps; the routed top read +9.8 ps at FF at sign-off.
 - The partition's trunk rule fails in run release-11 (2 pieces over 1 um below M5, longest 1.180 um, against none over 1 um in release-10). A second repair session removes the longer one on a copy (run pipe-trunk-7); the other, 1.024 um of M4, joins a clock buffer's output to the dummy load 13 nm beside it inside one pin window, and a further session with the same windows would give it again. Up to three repair sessions were in the flow in commit 6247318 and taken out, unbuilt, in 0c05a09, so that the release build could go on from release-11's routed databases.
 - The top's ECO route has a new path for violations on double-width nets alone (drop their rule and route them again), written after a route that kept three Rect Only misses to its 20th pass and was stopped there; run again, that route ended clean, so the path has not run (run release-11). It is also too narrow: it counts a violation between a double-width net and a supply net as another kind, so on the second ECO round's route of run top-final-21 (36 violations at its 20th pass, six of them Metal Spacing to VDD or VSS) it would have stopped the stage. The second round now takes the rule off every net before its route (commit dd8432a), so the path can be reached only from the first round.
 - Clock trunk wiring below the permitted layers, at the top: 50 pieces over 1 um below M6 (longest 3.958 um) and 83 on the merged layout, 2 in each copy, in release-12; 49 (longest 6.4 um) and 66, none in the copies, in run top-final-19; release-9 read 42 (longest 3.4 um) and 227. The partition's rule passed in run pipe-final-16 and in release-10, and fails in release-11 on 2 pieces (above): its trunk is routed first and alone with the layers below M5 blocked outside windows around its pins, the nets that still left M5 and M6 (four, each joining two pins of one net within 2 um) are routed again with windows around their own pins only (run pipe-trunk-6), the trunk is held while every other net routes, and a last route judges the whole layout with the trunk released, which the router's blindness to corner spacing against held wiring calls for (run pipe-final-5). The trunk nets lose their double spacing for that last route, since with it the router did not clear 608 violations (run pipe-trunk-5); neither the specification nor the plan asks for that spacing. The top keeps one detailed route of every net: held, its trunk left a short over another net's pin (run top-final-7), and its whole-core blockage needs about 29 GB. The partition's whole sequence on a copy of the top's global route of run release-10 took the top's trunk from 7 stray nets after the trunk session to none after the repair route, and the route of every other net with the trunk held ended with no violation, and after its clean-up route, which stopped once on DRT-1231 (a pin with no access point) and was run again by hand as the ECO's retry does, the top's trunk rule passed with no piece over 1 um; that was at the detailed route, and the method's timing, ECO and sign-off were not run, nor is it in the top's flow (run top-trunk-6). Before that, release-9 read 21 pieces in the partition (longest 2.8 um), and release-8 17, 58 and 211. In release-5 the merged layout read 226, whose top count of 82 included 17 pieces on the 16 nets from the trunk into the partition clock pins, which are trunk nets only of the merged tree. Release-1 read 17 and 46 (longest 21.2 um, on the tree builder's net under a tap). The earlier attempts: a clock layer range at global route; the trunk nets routed again on the trunk layers alone; the trunk nets routed in detail before every other net (run pipe-trunk-1, no gain); part of the trunk layers held back in the trunk's global route, on a copy (run pipe-trunk-2) and then in the flow (release-1), which took the partition from 33 pieces to 17. What was left in the partition then looked like pin access, where the detailed router reaches a buffer's pin on M3 or M4 past a supply strap. At the top the detailed route left 36 pieces of pin access under 3 um; the top's ECO route, which does not route changed trunk nets again on their own layers as the partition's ECO does, added ten, among them the longest. Routing the top's trunk globally again before the ECO route changed nothing (run top-trunk-2). The detailed router keeps a net that it rips up inside its guides' area but not on their layers, and routing the trunk nets off their layers again after the ECO route did not converge: 27 pieces after one round, 35 and the 21.2 um piece back after two (run top-trunk-3). Routing the trunk alone behind blockages below its layers and then holding it as special wiring gave 5 pieces in the partition and 9 in the top's trunk session (runs pipe-trunk-3, pipe-final-5, top-trunk-5), but the router does not judge corner-to-corner spacing against held wiring, so the partition failed sign-off on 18 such misses and the top's route stopped on a short (runs pipe-final-5, top-final-7); in the partition the clean-up route now repairs what the held trunk leaves. Release-2 read 22 and 49 pieces, top-final-9 18 and 68, release-3 and release-5 18 and 65. A probe on release-3's final databases found that the pieces do not start at pins under the lowest trunk layer's supply straps (2 of the partition's 18 do), so moving trunk buffers clear of the straps was not tried (run top-cts-1). A probe on release-8's final databases set each piece against its net's route guides (run trunk-probe-1): all 17 of the partition's pieces run 0.48 to 2.63 um where the net has no guide on the piece's own layer, and 56 of the top's 58 more than 0.3 um, up to 3.79 um; 14 and 45 lie at a pin of the net, and 8 and 28 lie wholly under the net's guides on the trunk layers. So the pieces are not pin access that the guides force: the detailed router leaves the layers that the global route gave, and it takes a layer range only for all nets at once, not for a net.
