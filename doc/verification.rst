@@ -34,7 +34,8 @@ top ``workload``          all eight pipes fed every cycle, then at line rate;
                           throughput and latency figures; the power activity
 top ``lookup``            hits in all four entry positions, misses with and
                           without discard, drop on red, root operations, bad
-                          requests, tick period below 16
+                          requests, tick period below 16, each table cleared
+                          alone (pipe 7)
 top ``forward``           R1 at the top; large bursts at the highest rates with
                           forwarding across ticks on every pipe
 top ``reset_state``       first packet on each bucket after a core reset; every
@@ -68,10 +69,22 @@ pipe ``resets``           reset cases at the partition, with the top's sweep of
                           default write, a hash table clear and a child token
                           write
 pipe ``ring``             pass-through while the node answers, bad requests,
-                          wrong-size frames, every target, R7
+                          wrong-size frames, every target, R7, each table
+                          cleared alone
 pipe ``lookup``           lookup cases; every child and parent bucket touched
                           after a core reset
 ========================= =======================================================
+
+Each table cleared alone: the bench writes a word at a low and a high address
+of both hash tables and both configuration tables, clears the four tables one at
+a time (parent configuration, child configuration, hash table 1, hash table 0)
+and after every clear reads all eight words back against the scoreboard, so a
+clear must zero every word of the table that it names and no word of the
+others. A decode fault that clears the child configuration on table number 3
+instead of 2 passes the benches without this sequence; with it, top ``lookup``
+and pipe ``ring`` both fail (the clear of table 3 removes child word 7, the
+clear of table 2 leaves child word 0xC5), in ``tb/run.sh`` runs on a copy of
+the RTL with that one line changed.
 
 A four-state Icarus run (``make x-check``) checks that no control output of
 ``lir_top`` is unknown after reset, and that a run without reset fails.

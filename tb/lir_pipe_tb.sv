@@ -351,6 +351,7 @@ module lir_pipe_tb;
         test_bad_requests(0);
         test_targets(0);
         test_busy(0);
+        test_clears(0);
       end
       "lookup": begin
         test_lookup(0);

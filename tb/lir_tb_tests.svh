@@ -539,6 +539,35 @@
     note("ring: every pipe target written and read");
   endtask
 
+  // Each table cleared in turn, parent configuration first, with a word at a low and a high
+  // address of all four tables read back after every clear: a clear zeroes every word of the
+  // table that its address names and no word of the other three
+  task automatic test_clears(input int pipe);
+    ring_op_t ops[$];
+    logic [127:0] word;
+    int targets[4] = '{TGT_HASH0, TGT_HASH1, TGT_CHILD, TGT_PARENT};
+    int low[4] = '{16'h05, 16'h06, 16'h07, 16'h01};
+    int high[4] = '{16'hC3, 16'hC4, 16'hC5, 16'h3F};
+    int order[4] = '{3, 2, 1, 0};
+    logic [127:0] mask;
+    // Two nonzero words per table: bit 0 set in the low word, bit 1 in the high word
+    for (int t = 0; t < 4; t++) begin
+      mask = targets[t] == TGT_CHILD || targets[t] == TGT_PARENT ? {64'h0, {64{1'b1}}} : '1;
+      word = {rng.next(), rng.next(), rng.next(), rng.next()};
+      word[1:0] = 2'b01;
+      ring_simple(new_op(pipe, 1, targets[t], low[t], word & mask));
+      ring_simple(new_op(pipe, 1, targets[t], high[t], ~word & mask));
+    end
+    foreach (order[k]) begin
+      ring_simple(new_op(pipe, 1, TGT_CLEAR, order[k]));
+      for (int t = 0; t < 4; t++) begin
+        ring_simple(new_op(pipe, 0, targets[t], low[t]));
+        ring_simple(new_op(pipe, 0, targets[t], high[t]));
+      end
+    end
+    note("ring: each table cleared alone, the others kept");
+  endtask
+
   // Policer with zero rates used to see whether a token write ran
 
   task automatic setup_probe(input int pipe, input int child);

@@ -566,6 +566,7 @@ module lir_top_tb;
         report_checked("lookup: standard entries on pipes 1 to 7");
         test_bad_requests(3);
         test_targets(7);
+        test_clears(7);
         read_counters("lookup");
         test_period();
       end
