@@ -97,7 +97,8 @@ catches 28 of 30 and 19 of 20, the partition 29 of 30 and 17 of 20. Line and
 branch coverage is 99.7% and 99.2% at the top, 99.6% and 99.5% at the
 partition. These figures come from the runs ``build/signoff/lir_top.function``
 and ``build/signoff/lir_pipe.function`` (``make function-lir_top`` and
-``make function-lir_pipe``) at commit eb8bb77. The partition's control draw now includes
+``make function-lir_pipe``) at commit 6000aa7, which gave the same
+figures and survivors as the runs at commit eb8bb77. The partition's control draw now includes
 the crossing's hold counter. Its ``hold_done`` inverted is caught only by the
 sweep of short core resets in the ``resets`` run.
 
